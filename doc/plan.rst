@@ -301,6 +301,15 @@ arrival, with the driver chosen a second time once the delay to the pin is
 known. On the freeze placement the macro pins came 21 to 55 ps before the
 mean at the slow corner (runs, first full pass).
 
+The tree builder places a branch buffer at its branch point, and where
+that point falls on a macro the legalised buffer can end up 30 to 60 um
+from the registers it drives. On the freeze placement 241 register clock
+pins then saw edges over 60 ps at the typical corner, the worst 151 ps.
+Once the tree is built, every tree buffer more than 15 um from the centre
+of its sinks is moved there and the cells are legalised again. That
+moved 373 buffers and left 4 pins over 60 ps, the worst 91 ps (runs,
+freeze route).
+
 Clock gating
 ------------
 

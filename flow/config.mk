@@ -83,14 +83,15 @@ export SCAN_EXCLUDE = *.u_sync_*.meta* u_rst_*.meta*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 
 # CLOCK TREE
-# BUFx12 only, on M5 wires; the gated branches are balanced by level against
-# the free ones. The macro clock pins are taken off before the tree and hung
-# on it 50 ps early after.
-export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -balance_levels \
+# BUFx12 only, on M5 wires. Tree buffers more than 15 um from the centre of
+# their registers are moved there once the tree is built. The macro clock
+# pins are taken off before the tree and hung on it 50 ps early after.
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets \
                    -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
+export CLOCK_LEAF_REACH_UM = 15
 export MACRO_CLOCK_EARLY_PS = 50
 export MACRO_CLOCK_PS_PER_UM = 0.5
 export MACRO_CLOCK_REACH_UM = 60
@@ -101,6 +102,7 @@ export MACRO_CLOCK_BUFFER_PS = 40
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/grt_prepare.tcl
+export GRT_LAYER_ADJUSTMENT ?= M2 0.40 M3 0.30 M4 0.25 M5 0.15 M6 0.15 M7 0.15
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_repair.tcl
 

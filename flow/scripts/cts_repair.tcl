@@ -1,3 +1,6 @@
+# Tree buffers next to the registers they drive
+source [file join [file dirname [info script]] clock_leaves.tcl]
+
 # The port budgets count from the mean register clock arrival, which the
 # constraints read only once the tree exists, so they are read again here.
 set ::clock_tree_built 1

@@ -41,6 +41,8 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+# Setup first, so that hold repair then keeps the setup slack it finds
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # LEGALISATION
