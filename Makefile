@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route eco final ci-flow clean place-reports \
+.PHONY: synth floorplan place cts route route-resume eco final ci-flow clean place-reports \
         ci-checks synth-counts outline bumps early signoff
 
 # STAGES
@@ -51,6 +51,16 @@ cts:
 
 route:
 	$(ORFS) route
+
+# A detailed route that takes longer than one sitting is run with
+# DETAILED_ROUTE_END_ITERATION set, and route-resume then continues it on
+# the saved 5_2_route.odb until it is clean.
+DETAILED_ROUTE_RESUME_ITERATIONS ?= 64
+
+route-resume:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume \
+	  DETAILED_ROUTE_RESUME_ITERATIONS=$(DETAILED_ROUTE_RESUME_ITERATIONS)
+	@grep -q "^ROUTE RESUMED" $(LOG_DIR)/5_2_route_resume.log || { echo "route-resume failed, see $(LOG_DIR)/5_2_route_resume.log"; exit 1; }
 
 # The routed database is mended by ECO (flow/scripts/eco.tcl). The flow's
 # 5_route.odb is kept as 5_4_pre_eco.odb and replaced by the mended one,

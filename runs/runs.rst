@@ -139,3 +139,63 @@ Area is standard-cell area from the stage's own report.
      - 
      - 
      - first_pass.rst
+   * - tree trials cA, cB, cC, cD, cE (clustering limits)
+     - c411862
+     - clock tree and its repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 241 to 245 clock pins over 60 ps (typical)
+     - route_freeze.rst
+   * - freeze, clock tree, leaves moved
+     - c411862
+     - clock tree and its repair
+     - +0.2
+     - 0.0
+     - +10.0 (margin met)
+     - 
+     - 
+     - 781 hold buffers, 4 clock pins over 60 ps (typical)
+     - route_freeze.rst
+   * - freeze, global route, stock capacity (fz0)
+     - c411862
+     - global route, overflow not removed
+     - 
+     - 
+     - 
+     - not removed in 30 extra iterations
+     - 
+     - 
+     - route_freeze.rst
+   * - freeze, global route
+     - c411862
+     - global route and setup repair
+     - -12.4
+     - -56.8
+     - -101.9
+     - 0
+     - 
+     - 
+     - route_freeze.rst
+   * - freeze, detailed route
+     - c411862
+     - first iteration of detailed routing (12 threads)
+     - 
+     - 
+     - 
+     - 
+     - 27,046
+     - 
+     - route_freeze.rst
+   * - route windows, freeze global route
+     - c411862
+     - first iteration of detailed routing on a 40 x 35 um window
+     - 
+     - 
+     - 
+     - 
+     - 2,255 (as built), 1,974 (sparser grid), 2,022 (padding)
+     - 
+     - route_freeze.rst

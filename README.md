@@ -9,15 +9,16 @@ ASAP7 block at 1.0 GHz with nine SRAM macros, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![block after global routing, base run](runs/cckd_global_route.png)
+![block after global routing, freeze run](runs/cckd_global_route.png)
 
-**Status: not signed off.** The RTL is frozen (commit 1747ade). The first
-full pass took the design through scan, the clock tree and global routing
-with no overflow, setup met after the tree and within 3.3 ps at global
-routing. Its detailed routing had 30,558 violations after the first
-iteration (79 minutes) and was stopped halfway through the second, so
-there is no GDS and no whole `signoff` run yet (runs/first_pass.rst).
-Open items stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen (commit 1747ade). The
+freeze run took its netlist through scan, the clock tree and global
+routing with no overflow, setup met after the tree and within 12.4 ps at
+global routing. Detailed routing is the open step: its first iteration
+leaves about 27,000 violations after 56 minutes at 12 threads and the
+second is slower still, so a whole route is longer than one sitting and
+is being run in two (runs/route_freeze.rst). There is no GDS and no whole
+`signoff` run yet. Open items stand in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -49,7 +50,9 @@ which both first-pass runs were placed in.
 ## Targets
 
 Each figure names the run that made it and the commit of its RTL. The base
-run's RTL is 8db8aad, the freeze run's c411862, the frozen RTL 1747ade.
+run's RTL is 8db8aad, the freeze run's c411862 (the frozen RTL 1747ade's
+netlist), placed with the flow of eb726cf and taken from the clock tree on
+with that of 8a9483c.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -61,18 +64,19 @@ run's RTL is 8db8aad, the freeze run's c411862, the frozen RTL 1747ade.
 | decision to first corrected bin | 11 cycles | 9 | `make loop-latency`, c411862 |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 28, 19 (the 3 survivors change no port behaviour, runs/first_pass.rst) | signoff mutants, 1747ade |
 | coverage, lines and branches | 90%, 90% | 99.70%, 99.15% | signoff coverage, 1747ade |
-| setup after the tree, SS, flow SDC | 0 ps | +0.1 ps | base, 8db8aad |
-| setup at global routing, SS | 0 ps | -3.3 ps | base, 8db8aad |
-| hold at global routing | 0 ps | -73.8 ps, left to the ECO | base, 8db8aad |
-| global-route overflow | 0 | 0 (base), 10 (freeze) | base 8db8aad, freeze c411862 |
+| setup after the tree, SS, flow SDC | 0 ps | +0.2 ps | freeze, c411862 |
+| setup at global routing, SS | 0 ps | -12.4 ps | freeze, c411862 |
+| hold at global routing | 0 ps | -101.9 ps, left to the ECO | freeze, c411862 |
+| global-route overflow | 0 | 0 | freeze, c411862 |
+| register clock pins over 60 ps at the typical corner | none | 4 of 12,872, worst 91 ps (placement parasitics) | freeze clock tree, c411862 |
 | constraints in every mode (`signoff --early`, stitched scan) | pass | sdc, constrained, exceptions pass | base global route, 8db8aad |
-| flops behind clock gates | 92% | 97.85% | `make cg-share`, base global route, 8db8aad |
-| SLVT share of cells | 28% | 5.48% | `make vt-share`, base global route, 8db8aad |
-| utilisation of the notched core | 54% at synthesis | 53.5% at synthesis, 56.2% after global routing | `make outline`, c411862; `make utilisation`, base, 8db8aad |
+| flops behind clock gates | 92% | 97.85% | `make cg-share`, freeze global route, c411862 |
+| SLVT share of cells | 28% | 5.60% | `make vt-share`, freeze global route, c411862 |
+| utilisation of the notched core | 54% at synthesis | 53.5% at synthesis, 55.8% after global routing | `make outline`, c411862; `make utilisation`, freeze global route, c411862 |
 | control outputs known after a minimum reset | none unknown | none unknown | `make xcheck`, base global route, 8db8aad |
 | scan shift through all 16 chains | pass | pass (12,520 flops, 825 or 826 a chain, chain 15 133) | `make scan-shift`, base global route, 8db8aad |
 | MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist`, base global route, 8db8aad |
-| idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 11.88% and 59.54% of 16.6 mW, idle over its budget | `make power-ratios`, base global route, placement parasitics, 8db8aad |
+| idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 11.04% and 59.13% of 16.4 mW, idle over its budget | `make power-ratios`, freeze global route, placement parasitics, c411862 |
 | every own check fails on a bad input | each fails | each of 9 fails (`make selftest`, 7 min) | base global route, 8db8aad |
 | timing in every mode at every corner, routed | 0 ps | open: no detailed route yet | |
 | static IR drop per rail | 2.4% at full load | open: needs the routed design | |
@@ -95,18 +99,20 @@ Test command: `make ci`
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the ORFS stages at LANES = 7 in build/flow |
 | `make ci` | the function checks of `signoff`, the model's own tests, and the flow through detailed placement with `signoff run --early` and the floorplan and scan checks on the placed database |
-| `make eco` | hold repair by ECO on the routed database (between `route` and `final`) |
+| `make route-resume` | continues a detailed route stopped by DETAILED_ROUTE_END_ITERATION on its saved database |
+| `make eco` | setup and hold repair by ECO on the routed database (between `route` and `final`) |
 | `make signoff` | the flow to GDS with the ECO, the whole `signoff` run, the own checks on the routed database and `make selftest` |
 | `make selftest` | every own check on a faulty copy of the placed design, each of which must fail |
 | `make scan-shift`, `xcheck`, `mbist-netlist` | gate-level simulations of the scan chains, the reset and MBIST |
 | `make cg-share`, `vt-share`, `utilisation`, `power-ratios`, `loop-latency` | the project's own measurements |
 | `make synth-counts` | synthesis at 7, 8 and 10 lanes |
 
-`make signoff` has not yet run end to end. Its stages took, on the base
-run at 8 threads on this machine: synthesis 6 minutes (the canonical
-read included), floorplan and placement 15, the clock tree with its repair
-9, global routing with setup repair 26, and the first iteration of
-detailed routing 79 minutes, after which the route was far from done.
+`make signoff` has not yet run end to end. Its stages took, on this
+machine: synthesis 6 minutes (the canonical read included), floorplan and
+placement 15, the clock tree with its repair 9 (base run, 8 threads),
+global routing with setup repair 26 (freeze run, 7 threads), and the
+first iteration of detailed routing 56 minutes (freeze run, 12 threads),
+after which the route was far from done.
 The function checks take 6.5 minutes, `make selftest` 7 and
 `make power-ratios` about 20.
 
