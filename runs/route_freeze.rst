@@ -134,4 +134,23 @@ minutes, against 4 minutes for the first 20% of the first. A whole route
 is therefore longer than one sitting, and it was run again from the same global routes at 15 threads with
 DETAILED_ROUTE_END_ITERATION = 1, which stops it after its second
 iteration and saves 5_2_route.odb. `make route-resume` continues from that
-database with the flow's 64 iterations.
+database with the flow's 64 iterations. At 15 threads the first iteration
+took 55 minutes and gave the same 27,046 violations as at 12, so the
+router gains nothing from the extra threads here. The second iteration
+took 77 minutes and brought the count down to 3,859::
+
+    [INFO DRT-0199]   Number of violations = 3859.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     V6
+    CutSpcTbl            0      0      0      0     97      0     25      0     13      4
+    EOL                  0    194      0     37      0     54      0      3      0      0
+    Metal Spacing        8     70      0    822      0    116      0     11      0      0
+    Recheck             14    431      0    316      0     34      0      0      0      0
+    Short                0    103      2    142      0     72      0      3      0      0
+    eolKeepOut           0    906      0    144      0    229      0      9      0      0
+    [INFO DRT-0267] cpu time = 29:19:59, elapsed time = 02:12:29, memory = 27327.58 (MB), peak = 31837.59 (MB)
+
+check_antennas found no violation on these wires. The continuation was
+started on the saved database; its result is not part of this record.
+Resumption itself was tried on a 153-cell window copy, stopped after its
+first iteration with 66 violations: taken up again, it kept the wires and
+ended with none after four iterations.

@@ -199,3 +199,13 @@ Area is standard-cell area from the stage's own report.
      - 2,255 (as built), 1,974 (sparser grid), 2,022 (padding)
      - 
      - route_freeze.rst
+   * - freeze, detailed route, first part
+     - c411862
+     - two iterations of detailed routing (15 threads, 2 h 12 min)
+     - 
+     - 
+     - 
+     - 
+     - 3,859
+     - 
+     - route_freeze.rst

@@ -14,11 +14,11 @@ scripts.
 **Status: not signed off.** The RTL is frozen (commit 1747ade). The
 freeze run took its netlist through scan, the clock tree and global
 routing with no overflow, setup met after the tree and within 12.4 ps at
-global routing. Detailed routing is the open step: its first iteration
-leaves about 27,000 violations after 56 minutes at 12 threads and the
-second is slower still, so a whole route is longer than one sitting and
-is being run in two (runs/route_freeze.rst). There is no GDS and no whole
-`signoff` run yet. Open items stand in `signoff/pending`.
+global routing. Detailed routing is the open step. It is longer than one
+sitting and is run in parts: the first two iterations took 2 h 12 min at
+15 threads and left 3,859 violations (27,046 after the first), and
+`make route-resume` continues from the saved database
+(runs/route_freeze.rst). There is no GDS and no whole `signoff` run yet. Open items stand in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -111,8 +111,8 @@ Test command: `make ci`
 machine: synthesis 6 minutes (the canonical read included), floorplan and
 placement 15, the clock tree with its repair 9 (base run, 8 threads),
 global routing with setup repair 26 (freeze run, 7 threads), and the
-first iteration of detailed routing 56 minutes (freeze run, 12 threads),
-after which the route was far from done.
+first two iterations of detailed routing 2 h 12 min (freeze run, 15
+threads), after which 3,859 violations were left.
 The function checks take 6.5 minutes, `make selftest` 7 and
 `make power-ratios` about 20.
 
