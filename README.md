@@ -83,7 +83,8 @@ with that of 8a9483c.
 | DRC, LVS, antennas | clean | open: no GDS yet | |
 
 CI (`.ci/run` on a clean clone of commit 6a3bf4a, with an empty HOME)
-passed in 22 minutes on this machine: the function checks (lock, design,
+passed in 22 minutes on this machine, and again on 5ac25bd in 97 minutes
+at 4 threads beside a detailed route: the function checks (lock, design,
 bench, coverage, mutants) in about 6 minutes, and the flow through
 detailed placement with its floorplan, supply and scan checks and
 `signoff run --early` (lock, placement, sdc, constrained, exceptions, all
