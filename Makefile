@@ -53,25 +53,35 @@ route:
 	$(ORFS) route
 
 # A detailed route that takes longer than one sitting is run with
-# DETAILED_ROUTE_END_ITERATION set, and route-resume then continues it on
-# the saved 5_2_route.odb until it is clean.
+# DETAILED_ROUTE_END_ITERATION set, and route-resume then continues it in
+# steps on the saved 5_2_route.odb until it is clean, the steps run out or
+# the budget in minutes (0: none) would be overrun.
 DETAILED_ROUTE_RESUME_ITERATIONS ?= 64
+ROUTE_RESUME_BUDGET_MIN ?= 0
 
 route-resume:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume \
-	  DETAILED_ROUTE_RESUME_ITERATIONS=$(DETAILED_ROUTE_RESUME_ITERATIONS)
+	  DETAILED_ROUTE_RESUME_ITERATIONS=$(DETAILED_ROUTE_RESUME_ITERATIONS) \
+	  ROUTE_RESUME_BUDGET_MIN=$(ROUTE_RESUME_BUDGET_MIN)
 	@grep -q "^ROUTE RESUMED" $(LOG_DIR)/5_2_route_resume.log || { echo "route-resume failed, see $(LOG_DIR)/5_2_route_resume.log"; exit 1; }
 
 # The routed database is mended by ECO (flow/scripts/eco.tcl). The flow's
 # 5_route.odb is kept as 5_4_pre_eco.odb and replaced by the mended one,
 # which the finishing stage reads.
+# The ECO's detailed route runs in steps: ECO_ROUTE_STEPS at most, within
+# ECO_ROUTE_BUDGET_MIN minutes (0: none).
 ECO_DONE = $(RESULTS_DIR)/5_4_eco.done
+ECO_ROUTE_STEPS ?= 64
+ECO_ROUTE_BUDGET_MIN ?= 0
+ECO_REROUTE_PINS ?=
 
 eco: route
 	@if [ ! -f $(ECO_DONE) ] || [ $(RESULTS_DIR)/5_3_fillcell.odb -nt $(ECO_DONE) ]; then \
 	  cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_4_pre_eco.odb && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=5_4_pre_eco.odb ECO_OUTPUT=$(RESULTS_DIR)/5_route.odb; \
+	    ECO_INPUT=5_4_pre_eco.odb ECO_OUTPUT=$(RESULTS_DIR)/5_route.odb \
+	    ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) ECO_ROUTE_BUDGET_MIN=$(ECO_ROUTE_BUDGET_MIN) \
+	    ECO_REROUTE_PINS=$(ECO_REROUTE_PINS); \
 	  grep -q "^ECO DONE" $(LOG_DIR)/5_4_eco.log || { echo "ECO FAIL, see $(LOG_DIR)/5_4_eco.log"; exit 1; }; \
 	  touch $(ECO_DONE); \
 	fi

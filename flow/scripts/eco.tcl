@@ -29,6 +29,10 @@ proc report_slack {label} {
   }
 }
 
+# Nets that repair changes get placement estimates; every other net keeps
+# its extracted parasitics. (Estimates from the global routes fail here:
+# the router's guides in a routed database are partial, RSZ-0074.)
+estimate_parasitics -placement
 extract_and_read $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_slack before
 
@@ -87,6 +91,18 @@ dict for {name inst} $touched {
     }
   }
 }
+# Pins that the router once found without access (DRT-1231), one
+# INSTANCE/PIN a line in ECO_REROUTE_PINS: their nets are routed again too.
+if {[info exists ::env(ECO_REROUTE_PINS)] && $::env(ECO_REROUTE_PINS) ne ""} {
+  set f [open $::env(ECO_REROUTE_PINS)]
+  foreach pin [split [string trim [read $f]] "\n"] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { error "ECO_REROUTE_PINS: no pin $pin" }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+  }
+  close $f
+}
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -96,10 +112,16 @@ dict for {name net} $nets {
 puts "ECO nets routed again: [dict size $nets]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The detailed route continues in steps (drt_steps.tcl): one pass over
+# every tile routes the nets without wires and finds the violations, then
+# only tiles with violations are routed again. ECO_ROUTE_STEPS limits the
+# steps, ECO_ROUTE_BUDGET_MIN (0: none) the minutes of routing.
 set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1
+source [file dirname [info script]]/drt_steps.tcl
+set eco_violations [route_in_steps $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  [expr {[info exists ::env(ECO_ROUTE_STEPS)] ? $::env(ECO_ROUTE_STEPS) : 64}] \
+  [expr {[info exists ::env(ECO_ROUTE_BUDGET_MIN)] ? $::env(ECO_ROUTE_BUDGET_MIN) : 0}]]
+puts "ECO route violations: $eco_violations"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL AND SUPPLIES

@@ -1,0 +1,66 @@
+# DETAILED ROUTE IN STEPS
+# On a database that already holds detailed routes (a route stopped early,
+# or an ECO that destroyed some nets' wires), the router's own schedule
+# begins with three passes over every tile in its incremental mode; on this
+# block each pass takes about 50 minutes at 12 threads. Here one such pass
+# routes the nets without wires and finds the violations; after it only the
+# tiles with violations are routed again, with rising costs, until none are
+# left, the step limit is reached, or the next step would overrun the time
+# budget. The routes are then written back to the database.
+#
+# The schedule follows the router's own search-and-repair rows after its
+# third iteration: tiles of 7 global-routing cells, offsets 0 to -6 in turn,
+# 8 maze passes, costs raised every seven steps. The router's rows that rip
+# up every tile again are left out.
+
+# Costs of the router's defaults (shape 8, marker 32).
+set ::drt_step_shape_cost 8
+set ::drt_step_marker_cost 32
+
+# One row of the schedule, as the nine arguments of drt::step_dr.
+proc drt_step_args {k} {
+  set shape $::drt_step_shape_cost
+  set marker $::drt_step_marker_cost
+  set block [expr {$k / 7}]
+  set offset [expr {-($k % 7)}]
+  set drc [expr {$shape * (1 << min($block, 6))}]
+  set mark [expr {$marker * (1 << max(0, min($block, 6) - 2))}]
+  set fixed [expr {$shape * [lindex {2 3 10 50 100 100 100} [expr {min($block, 6)}]]}]
+  set maze [expr {$block < 5 ? 8 : ($block < 6 ? 16 : 32)}]
+  set decay [expr {$block < 4 ? 0.95 : ($block < 6 ? 0.99 : 0.999)}]
+  # From the fourth block on, one step in seven also rips up the
+  # neighbours of each violation (the router's NEARDRC rows).
+  if {$block >= 3 && $k % 7 == 3} {
+    return [list 7 $offset $maze $shape $marker $fixed $decay 2 0]
+  }
+  return [list 7 $offset $maze $drc $mark $fixed $decay 0 0]
+}
+
+# Routes in steps; returns the number of violations left.
+proc route_in_steps {drc_report max_steps budget_min} {
+  set t0 [clock seconds]
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  set shape $::drt_step_shape_cost
+  # First pass: every tile, existing wires kept (incremental mode).
+  set ts [clock seconds]
+  drt::step_dr 7 0 3 $shape 0 $shape 0.95 3 1
+  set last [expr {[clock seconds] - $ts}]
+  set n [drt::detailed_route_num_drvs]
+  puts "ROUTE STEP first pass: $n violations, [expr {$last / 60}] min"
+  for {set k 0} {$k < $max_steps && $n > 0} {incr k} {
+    set elapsed [expr {[clock seconds] - $t0}]
+    if {$budget_min > 0 && $elapsed + $last > 60 * $budget_min} {
+      puts "ROUTE STEP stopped by the budget of $budget_min min after [expr {$elapsed / 60}] min"
+      break
+    }
+    set ts [clock seconds]
+    drt::step_dr {*}[drt_step_args $k]
+    set last [expr {[clock seconds] - $ts}]
+    set n [drt::detailed_route_num_drvs]
+    puts "ROUTE STEP $k ([drt_step_args $k]): $n violations, [expr {$last / 60}] min"
+  }
+  drt::step_end
+  set n [drt::detailed_route_num_drvs]
+  puts "ROUTE STEPS DONE: $n violations after [expr {([clock seconds] - $t0) / 60}] min"
+  return $n
+}
