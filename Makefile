@@ -52,7 +52,7 @@ cts:
 route:
 	$(ORFS) route
 
-# A detailed route that takes longer than one sitting is run with
+# A detailed route that is too long for one run is run with
 # DETAILED_ROUTE_END_ITERATION set, and route-resume then continues it in
 # steps on the saved 5_2_route.odb until it is clean, the steps run out or
 # the budget in minutes (0: none) would be overrun.
@@ -78,8 +78,11 @@ ECO_REROUTE_PINS ?=
 eco: route
 	@if [ ! -f $(ECO_DONE) ] || [ $(RESULTS_DIR)/5_3_fillcell.odb -nt $(ECO_DONE) ]; then \
 	  cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_4_pre_eco.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    ECO_INPUT=5_4_pre_eco.odb ECO_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef && \
+	  grep -q "^ECO EXTRACTED" $(LOG_DIR)/5_4_eco_extract.log && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=5_4_pre_eco.odb ECO_OUTPUT=$(RESULTS_DIR)/5_route.odb \
+	    ECO_INPUT=5_4_pre_eco.odb ECO_OUTPUT=$(RESULTS_DIR)/5_route.odb ECO_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef \
 	    ECO_ROUTE_STEPS=$(ECO_ROUTE_STEPS) ECO_ROUTE_BUDGET_MIN=$(ECO_ROUTE_BUDGET_MIN) \
 	    ECO_REROUTE_PINS=$(ECO_REROUTE_PINS); \
 	  grep -q "^ECO DONE" $(LOG_DIR)/5_4_eco.log || { echo "ECO FAIL, see $(LOG_DIR)/5_4_eco.log"; exit 1; }; \

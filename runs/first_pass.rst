@@ -74,7 +74,7 @@ west of u_ts3 (98.0 to 98.6 um, 85.5 to 86.1 um) and one horizontal
 between u_ts3 and u_cw3. A second try with M3 and M5 set to an adjustment
 of 0.4 was stopped. The stage derates those layers by only 26% in all,
 blockages included, so the setting took tracks away (M3 derated by 43%).
-The freeze run therefore stopped at global routing in this session.
+The freeze run therefore stopped at global routing at that point.
 
 Global-route parasitics also show long leaf clock nets. 264 of 2,494
 clock drivers have a sink more than 30 um away, 61 more than 50 um, mostly
@@ -103,7 +103,7 @@ the peak) and left 30,558 violations, most of them on M2:
 The second iteration had reached half of the design after 46 minutes,
 with 22,641 violations at its last progress line, when it was stopped to
 free the machine for the global-route trial under What follows. A route of this
-length does not fit in the session. The global router plans M2 at 40% of
+length does not fit in one run. The global router plans M2 at 40% of
 a capacity derated by only 28%, while M2 also carries the cells' pin
 access between the followpin rails.
 

@@ -126,12 +126,12 @@ window, about as much as on the whole block (10 h 25 min for 73,878
 nets). A sparser grid would also have to pass the static drop limit of
 the specification, which has not been measured on either grid.
 
-Detailed route in two sittings
-------------------------------
+Detailed route in two parts
+---------------------------
 
 The second iteration was slower than the first: 20% of it took 20
 minutes, against 4 minutes for the first 20% of the first. A whole route
-is therefore longer than one sitting, and it was run again from the same global routes at 15 threads with
+is therefore too long for one run, and it was run again from the same global routes at 15 threads with
 DETAILED_ROUTE_END_ITERATION = 1, which stops it after its second
 iteration and saves 5_2_route.odb. `make route-resume` continues from that
 database with the flow's 64 iterations. At 15 threads the first iteration

@@ -209,3 +209,13 @@ Area is standard-cell area from the stage's own report.
      - 3,859
      - 
      - route_freeze.rst
+   * - pass1: freeze route, first part, finished
+     - c411862
+     - fill, GDS and the whole signoff run (flow f834d15), no ECO
+     - -29.3
+     - -470.1 (signoff, 47 endpoints)
+     - -84.3 (FF)
+     - 
+     - 2,919 (signoff's count)
+     - 11,223 (signoff)
+     - first_pass_route.rst

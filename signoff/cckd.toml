@@ -68,13 +68,14 @@ reason = "asynchronous reset pins, each released through a two-flop synchroniser
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hs_req_toggle", "hs_resp_toggle", "core_reset_req", "core_reset_ack", "ring_reset_req", "ring_reset_ack"]
-reason = "ring handshake: the request and response toggles, and each domain's reset request and its acknowledge, enter two-flop synchronisers"
+from = ["u_ring.hs_req_toggle", "u_regs.hs_resp_toggle", "u_regs.core_reset_req", "u_ring.ring_reset_req",
+        "u_ring.u_sync_core_reset.sync", "u_regs.u_sync_ring_reset.sync"]
+reason = "ring handshake: the request and response toggles, each domain's reset request, and its acknowledge (the request once synchronised, returned to its source) enter two-flop synchronisers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["hs_req_write", "hs_req_addr", "hs_req_data", "hs_resp_data", "hs_resp_status"]
-reason = "request and response words are held from their toggle until the other domain has taken them"
+from = ["u_ring.rx_header", "u_ring.rx_data", "u_regs.hs_resp_data", "u_regs.hs_resp_status"]
+reason = "the ring's request header and data are held from the request toggle until the core has taken them, and the response word from the response toggle until the ring has loaded it for sending"
 
 # POWER
 [power]

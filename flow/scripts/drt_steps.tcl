@@ -44,9 +44,12 @@ proc route_in_steps {drc_report max_steps budget_min} {
   # First pass: every tile, existing wires kept (incremental mode).
   set ts [clock seconds]
   drt::step_dr 7 0 3 $shape 0 $shape 0.95 3 1
-  set last [expr {[clock seconds] - $ts}]
+  set first [expr {[clock seconds] - $ts}]
   set n [drt::detailed_route_num_drvs]
-  puts "ROUTE STEP first pass: $n violations, [expr {$last / 60}] min"
+  puts "ROUTE STEP first pass: $n violations, [expr {$first / 60}] min"
+  # A step routes only the tiles with violations; the first is taken to
+  # cost a third of the pass over every tile, later ones what the last did.
+  set last [expr {$first / 3}]
   for {set k 0} {$k < $max_steps && $n > 0} {incr k} {
     set elapsed [expr {[clock seconds] - $t0}]
     if {$budget_min > 0 && $elapsed + $last > 60 * $budget_min} {

@@ -10,13 +10,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# Extraction reorders the wires in memory, and a detailed route in the same
+# run then reads them as broken (DRT-0206): the parasitics before the
+# ECO come from an openroad run of their own (eco_extract.tcl), and those after it
+# are extracted only once the database is written.
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc extract_and_read {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+  read_parasitics $spef
 }
 
 proc report_slack {label} {
@@ -29,11 +37,7 @@ proc report_slack {label} {
   }
 }
 
-# Nets that repair changes get placement estimates; every other net keeps
-# its extracted parasitics. (Estimates from the global routes fail here:
-# the router's guides in a routed database are partial, RSZ-0074.)
-estimate_parasitics -placement
-extract_and_read $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_parasitics $::env(ECO_SPEF)
 report_slack before
 
 # CELLS BEFORE
@@ -43,10 +47,18 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# On the routed database the global router holds no routes, and repair
+# moves that rebuild a net's tree from them (removing or adding buffers on
+# a routed net) stop with RSZ-0074 or crash. Setup is therefore mended by
+# sizing, threshold swaps and pin swaps alone; hold buffers are routed by
+# the global router's incremental mode as they come.
 remove_fillers
 global_route -start_incremental
 # Setup first, so that hold repair then keeps the setup slack it finds
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose} msg]} {
+  puts "ECO setup repair stopped: $msg"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # LEGALISATION
@@ -129,8 +141,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+orfs_write_db $::env(ECO_OUTPUT)
 extract_and_read $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_slack after
-
-orfs_write_db $::env(ECO_OUTPUT)
 puts "ECO DONE"

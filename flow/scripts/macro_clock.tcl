@@ -16,7 +16,7 @@ set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set buffer_delay_ps $::env(MACRO_CLOCK_BUFFER_PS)
 set reach [expr {$::env(MACRO_CLOCK_REACH_UM) * $dbu}]
 
-# In a session of its own, the pins are the macros' unconnected clock pins
+# In an openroad run of its own, the pins are the macros' unconnected clock pins
 if {![info exists ::macro_clock_pins]} {
   set ::macro_clock_pins {}
   foreach inst [$block getInsts] {

@@ -9,16 +9,19 @@ ASAP7 block at 1.0 GHz with nine SRAM macros, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![block after global routing, freeze run](runs/cckd_global_route.png)
+![block after detailed routing, pass1](runs/cckd_routed_pass1.png)
 
 **Status: not signed off.** The RTL is frozen (commit 1747ade). The
-freeze run took its netlist through scan, the clock tree and global
-routing with no overflow, setup met after the tree and within 12.4 ps at
-global routing. Detailed routing is the open step. It is longer than one
-sitting and is run in parts: the first two iterations took 2 h 12 min at
-15 threads and left 3,859 violations (27,046 after the first), and
-`make route-resume` continues from the saved database
-(runs/route_freeze.rst). There is no GDS and no whole `signoff` run yet. Open items stand in `signoff/pending`.
+first whole `signoff` run is in: variant pass1, the freeze run's netlist
+(c411862) after the router's first two iterations, with fill and GDS but
+no ECO, judged at flow commit f834d15. It fails ten checks (crossings,
+rtl, routing, ir, drc, lvs, slack, clocks, electrical and record) and
+passes the other 19 (runs/first_pass_route.rst, excerpt in
+runs/signoff_pass1_c411862.txt). With corrected entries crossings
+passes. Every own check meets its limit on pass1; idle power, at 11.64%,
+is over our 10% budget. The ECO on the routed database, now run in separate
+extraction and repair runs of openroad, and the rest of the detailed route are
+the open steps. Open items stand in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -52,7 +55,8 @@ which both first-pass runs were placed in.
 Each figure names the run that made it and the commit of its RTL. The base
 run's RTL is 8db8aad, the freeze run's c411862 (the frozen RTL 1747ade's
 netlist), placed with the flow of eb726cf and taken from the clock tree on
-with that of 8a9483c.
+with that of 8a9483c. pass1 is the freeze route after its first two
+router iterations, finished and judged at flow commit f834d15.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -66,21 +70,28 @@ with that of 8a9483c.
 | coverage, lines and branches | 90%, 90% | 99.70%, 99.15% | signoff coverage, 1747ade |
 | setup after the tree, SS, flow SDC | 0 ps | +0.2 ps | freeze, c411862 |
 | setup at global routing, SS | 0 ps | -12.4 ps | freeze, c411862 |
-| hold at global routing | 0 ps | -101.9 ps, left to the ECO | freeze, c411862 |
 | global-route overflow | 0 | 0 | freeze, c411862 |
-| register clock pins over 60 ps at the typical corner | none | 4 of 12,872, worst 91 ps (placement parasitics) | freeze clock tree, c411862 |
-| constraints in every mode (`signoff --early`, stitched scan) | pass | sdc, constrained, exceptions pass | base global route, 8db8aad |
-| flops behind clock gates | 92% | 97.85% | `make cg-share`, freeze global route, c411862 |
-| SLVT share of cells | 28% | 5.60% | `make vt-share`, freeze global route, c411862 |
-| utilisation of the notched core | 54% at synthesis | 53.5% at synthesis, 55.8% after global routing | `make outline`, c411862; `make utilisation`, freeze global route, c411862 |
-| control outputs known after a minimum reset | none unknown | none unknown | `make xcheck`, base global route, 8db8aad |
-| scan shift through all 16 chains | pass | pass (12,520 flops, 825 or 826 a chain, chain 15 133) | `make scan-shift`, base global route, 8db8aad |
-| MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist`, base global route, 8db8aad |
-| idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 11.04% and 59.13% of 16.4 mW, idle over its budget | `make power-ratios`, freeze global route, placement parasitics, c411862 |
+| setup, routed, every mode and corner | 0 ps | -29.3 ps (SS, func and mbist; 47 and 51 endpoints), no ECO | signoff slack, pass1, c411862 |
+| hold, routed, every mode and corner | 0 ps | -73.7, -78.8, -84.3 ps at SS, TT, FF; -3.6 ps at scan_out[11], no ECO | signoff slack, pass1, c411862 |
+| register clock pins over 60 ps at the typical corner | none | 33 of 12,528, worst 198.7 ps | signoff clocks, pass1, c411862 |
+| port registers from the mean clock arrival | 50 ps | 180 ps (SS), 89 of 226 over | signoff clocks, pass1, c411862 |
+| slew, SS | 320 ps | 396 ps, 59 pins over (scan data inputs) | signoff electrical, pass1, c411862 |
+| static IR drop per rail | 2.4% at full load | 4.86% VDD, 5.64% VSS, at u_yb.u_ram | signoff ir, pass1, c411862 |
+| DRC, LVS | clean | 151 markers on 85 of 425 windows; 121 shorts (the route is unfinished) | signoff drc, lvs, pass1, c411862 |
+| router violations | 0 | 2,919 after two iterations | signoff routing, pass1, c411862 |
+| crossings, every mode | listed and structured | 10 of 10 items with corrected entries (79 unlisted on the first run) | signoff --only crossings, pass1, c411862 |
+| equivalence with synthesis; bench on the final netlist | pass | pass (6 of 6; 24 of 24) | signoff equiv, gatesim, pass1, c411862 |
+| final netlist against the RTL | pass | fail: 7,980 of 12,688 registers differ, 189 RTL registers unpaired, cause not found | signoff rtl, pass1, c411862 against 1747ade |
+| constraints in every mode | pass | sdc 30, constrained 26, exceptions 3 items pass | signoff, pass1, c411862 |
+| standard-cell and total power in the workload | none given | 54.1 mW, of which macros 41.2 (Liberty placeholders) | signoff power, pass1, c411862 |
+| flops behind clock gates | 92% | 97.85% | `make cg-share`, pass1, c411862 |
+| SLVT share of cells | 28% | 5.60% | `make vt-share`, pass1, c411862 |
+| utilisation of the notched core | 54% at synthesis | 53.5% at synthesis, 55.8% routed | `make outline`, c411862; `make utilisation`, pass1, c411862 |
+| control outputs known after a minimum reset | none unknown | none unknown | `make xcheck`, pass1, c411862 |
+| scan shift through all 16 chains | pass | pass (12,520 flops, 825 or 826 a chain, chain 15 133) | `make scan-shift`, pass1, c411862 |
+| MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist`, pass1, c411862 |
+| idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 11.64% and 59.40% of 17.28 mW, idle over its budget | `make power-ratios`, pass1, extracted parasitics, c411862 |
 | every own check fails on a bad input | each fails | each of 9 fails (`make selftest`, 7 min) | base global route, 8db8aad |
-| timing in every mode at every corner, routed | 0 ps | open: no detailed route yet | |
-| static IR drop per rail | 2.4% at full load | open: needs the routed design | |
-| DRC, LVS, antennas | clean | open: no GDS yet | |
 
 CI (`.ci/run` on a clean clone of commit 6a3bf4a, with an empty HOME)
 passed in 22 minutes on this machine, and again on 5ac25bd in 97 minutes
@@ -100,8 +111,8 @@ Test command: `make ci`
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the ORFS stages at LANES = 7 in build/flow |
 | `make ci` | the function checks of `signoff`, the model's own tests, and the flow through detailed placement with `signoff run --early` and the floorplan and scan checks on the placed database |
-| `make route-resume` | continues a detailed route stopped by DETAILED_ROUTE_END_ITERATION on its saved database |
-| `make eco` | setup and hold repair by ECO on the routed database (between `route` and `final`) |
+| `make route-resume` | continues a detailed route stopped by DETAILED_ROUTE_END_ITERATION on its saved database, in steps (ROUTE_RESUME_BUDGET_MIN) |
+| `make eco` | setup and hold repair by ECO on the routed database (between `route` and `final`): extraction in an openroad run of its own, then repair, legalisation and the route continued in steps (ECO_ROUTE_STEPS, ECO_ROUTE_BUDGET_MIN) |
 | `make signoff` | the flow to GDS with the ECO, the whole `signoff` run, the own checks on the routed database and `make selftest` |
 | `make selftest` | every own check on a faulty copy of the placed design, each of which must fail |
 | `make scan-shift`, `xcheck`, `mbist-netlist` | gate-level simulations of the scan chains, the reset and MBIST |
@@ -111,9 +122,10 @@ Test command: `make ci`
 `make signoff` has not yet run end to end. Its stages took, on this
 machine: synthesis 6 minutes (the canonical read included), floorplan and
 placement 15, the clock tree with its repair 9 (base run, 8 threads),
-global routing with setup repair 26 (freeze run, 7 threads), and the
-first two iterations of detailed routing 2 h 12 min (freeze run, 15
-threads), after which 3,859 violations were left.
+global routing with setup repair 26 (freeze run, 7 threads), the first
+two iterations of detailed routing 2 h 12 min (freeze run, 15 threads),
+fill, final report and GDS 8 minutes (pass1, 3 threads), and the whole
+`signoff` run 98 minutes (pass1, 3 cores beside a detailed route).
 The function checks take 6.5 minutes, `make selftest` 7 and
 `make power-ratios` about 20.
 
