@@ -111,6 +111,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN  = 10
+# Slew is repaired to 80% of the limit: routing adds to the placement estimate
+# (pass1: scan data pins at 396 ps against 320 after routing)
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 

@@ -51,6 +51,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 3.7 \
   -number_of_straps [expr {int($west_width / 10.8)}]
 
+# The first 25 um line is 23 um above the core's south edge, which left the
+# cells and macros south of it fed over M7 alone (pass1: 3.5% at the south
+# edge, 4.9% and 5.6% at u_yb's supply point 16 um up). One more M8 pair,
+# about a line at y = 10 um, joins the M9 straps to the M7 straps there.
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_gap \
+  -pitch $bump_line -offset [expr {10.0 - 2.0 - $core_lly}] -number_of_straps 1 -starts_with POWER
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -60,8 +67,8 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The macros' supply pins run across them on M4. M5 straps cross them and
-# reach the core grid's M6; over the codeword macros at twice the density.
+# The macros' supply pins run across them on M4. M5 straps at 2.7 um cross
+# them and reach the core grid's M6.
 set codeword {}
 set memory {}
 foreach inst [$block getInsts] {
@@ -82,6 +89,8 @@ add_pdn_connect -grid codeword -layers {M5 M6}
 
 define_pdn_grid -name memory -voltage_domains CORE -macro -instances $memory \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.6
+# The same M5 density as over the codeword macros: a macro's current enters
+# at one node of its M4 pin, and more M4 to M5 vias beside it lower the drop
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid memory -layers {M4 M5}
 add_pdn_connect -grid memory -layers {M5 M6}

@@ -159,6 +159,20 @@ proc scan_in_net {port_name} {
   return $net
 }
 
+# Port buffers for scan_out ports that have none: BUFx4, the port driver of
+# the constraints, placed just inside the core beside the port
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_buffers 0
+proc port_location {bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+  return [list $x $y]
+}
+
 # STITCH
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set lengths {}
@@ -176,11 +190,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set sink [scan_out_sink scan_out\[$chain\]]
   $sink disconnect
-  $sink connect $previous
+  if {[string match *dbBTerm $sink]} {
+    # No port buffer: one is placed at the port, so that the port meets a
+    # buffer and not the chain's last flop
+    set port_net [odb::dbNet_create $block scan_out_${chain}_port]
+    $sink connect $port_net
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_${chain}_buffer]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    lassign [port_location $sink] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  } else {
+    $sink connect $previous
+  }
   lappend lengths [llength [lindex $chains $chain]]
 }
 close $chain_file
 puts "Scan chain lengths: $lengths"
+puts "Scan port buffers added: $port_buffers"
 
 # Tie cells left without a load go
 foreach inst [$block getInsts] {
