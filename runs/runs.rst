@@ -219,3 +219,33 @@ Area is standard-cell area from the stage's own report.
      - 2,919 (signoff's count)
      - 11,223 (signoff)
      - first_pass_route.rst
+   * - pass2, clock tree
+     - 1747ade
+     - clock tree and its repair (flow 9bc155b)
+     - +1.4
+     - 0.0
+     - +10.0 (margin met)
+     - 
+     - 
+     - 2,335 hold buffers (+1.0%)
+     - pass2.rst
+   * - pass2, global route
+     - 1747ade
+     - global route and setup repair
+     - -13.9
+     - -255.8
+     - -96.2
+     - 0
+     - 
+     - 
+     - pass2.rst
+   * - rtlprobe, rtlnoname
+     - 1747ade
+     - synthesis, signoff --only rtl
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl fails with the flop renaming, passes without it
+     - pass2.rst

@@ -23,6 +23,15 @@ is over our 10% budget. The ECO on the routed database, now run in separate
 extraction and repair runs of openroad, and the rest of the detailed route are
 the open steps. Open items stand in `signoff/pending`.
 
+pass2, the frozen RTL taken again through the flow of 9bc155b (scan_out port
+buffers, slew repaired to 80% of the limit, more supply straps in the south
+and over the memory macros), has reached global routing with no overflow
+(setup -13.9 ps, hold -96.2 ps before the ECO); its detailed route is not
+finished (runs/pass2.rst). The rtl check's failure is traced to the flop
+names that the synthesis script gives: the same RTL synthesised without that
+renaming passes rtl. A correct renaming and the layout of its netlist are
+open.
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit 1747ade. From there an RTL change needs a
@@ -81,7 +90,9 @@ router iterations, finished and judged at flow commit f834d15.
 | router violations | 0 | 2,919 after two iterations | signoff routing, pass1, c411862 |
 | crossings, every mode | listed and structured | 10 of 10 items with corrected entries (79 unlisted on the first run) | signoff --only crossings, pass1, c411862 |
 | equivalence with synthesis; bench on the final netlist | pass | pass (6 of 6; 24 of 24) | signoff equiv, gatesim, pass1, c411862 |
-| final netlist against the RTL | pass | fail: 7,980 of 12,688 registers differ, 189 RTL registers unpaired, cause not found | signoff rtl, pass1, c411862 against 1747ade |
+| final netlist against the RTL | pass | fail: 7,980 of 12,688 registers differ, 189 RTL registers unpaired | signoff rtl, pass1, c411862 against 1747ade |
+| synthesised netlist against the RTL | pass | fail with the script's flop renaming (7,999 of 12,692); pass without it (39,433 points, 5 on random cycles) | signoff --only rtl on 1_synth.odb, 1747ade, flow 9bc155b (runs/pass2.rst) |
+| global route, pass2 | overflow 0 | 0; setup -13.9 ps, hold -96.2 ps before the ECO | pass2, 1747ade, flow 9bc155b |
 | constraints in every mode | pass | sdc 30, constrained 26, exceptions 3 items pass | signoff, pass1, c411862 |
 | standard-cell and total power in the workload | none given | 54.1 mW, of which macros 41.2 (Liberty placeholders) | signoff power, pass1, c411862 |
 | flops behind clock gates | 92% | 97.85% | `make cg-share`, pass1, c411862 |
@@ -93,7 +104,9 @@ router iterations, finished and judged at flow commit f834d15.
 | idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 11.64% and 59.40% of 17.28 mW, idle over its budget | `make power-ratios`, pass1, extracted parasitics, c411862 |
 | every own check fails on a bad input | each fails | each of 9 fails (`make selftest`, 7 min) | base global route, 8db8aad |
 
-CI (`.ci/run` on a clean clone of commit 6a3bf4a, with an empty HOME)
+CI (`.ci/run` on a clean clone of 9bc155b, with an empty HOME, at 3
+threads beside a detailed route at 12) passed in 24 minutes. Earlier, CI
+(`.ci/run` on a clean clone of commit 6a3bf4a, with an empty HOME)
 passed in 22 minutes on this machine, and again on 5ac25bd in 97 minutes
 at 4 threads beside a detailed route: the function checks (lock, design,
 bench, coverage, mutants) in about 6 minutes, and the flow through
