@@ -23,7 +23,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # SYNTHESIS
 export SYNTH_SCRIPT       = $(FLOW_DIR)/scripts/synth.tcl
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+# No FSM extraction: a recoded state register keeps its RTL name for bits
+# that mean something else (u_fetch.read_rank_q[2] of a 2-bit register), and
+# the flops, named after their wires, then pair with the wrong RTL bits.
+export SYNTH_ARGS         = -noabc -nofsm
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 export ASAP7_USE_VT       = LVT RVT SLVT
@@ -97,6 +100,13 @@ export MACRO_CLOCK_PS_PER_UM = 0.5
 export MACRO_CLOCK_REACH_UM = 60
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_PS = 40
+# Port registers are brought within PORT_CLOCK_BAND_PS of the mean clock
+# arrival at the slow corner (port_clock.tcl); sign-off's bound is 5% of the
+# period. Early ones get BUFx2 on their clock pin, late ones move up a level.
+export PORT_CLOCK_LIMIT_PS = 50
+export PORT_CLOCK_BAND_PS = 25
+export PORT_CLOCK_ROUNDS = 6
+export PORT_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
