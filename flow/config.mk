@@ -86,15 +86,23 @@ export SCAN_EXCLUDE = *.u_sync_*.meta* u_rst_*.meta*
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 
 # CLOCK TREE
-# BUFx12 only, on M5 wires. Tree buffers more than 15 um from the centre of
-# their registers are moved there once the tree is built. The macro clock
-# pins are taken off before the tree and hung on it 50 ps early after.
+# BUFx12 only, on M5 wires. Leaf nets whose registers span more than 40 um
+# get copies of their leaf buffer, and tree buffers more than 15 um from the
+# centre of their registers are moved there once the tree is built. Clock
+# pin slew is mended and port registers are balanced to the mean arrival
+# (clock_slew.tcl, port_clock.tcl). The macro
+# clock pins are taken off before the tree and hung on it 50 ps early after.
 export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets \
                    -buf_list BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export CLOCK_LEAF_REACH_UM = 15
+export CLOCK_LEAF_SPAN_UM = 40
+# Register clock pins above this slew at the slow corner after the tree get
+# a larger driver or a copy of it (clock_slew.tcl); sign-off's bound is 60 ps
+# at typical.
+export CLOCK_PIN_SLEW_PS = 50
 export MACRO_CLOCK_EARLY_PS = 50
 export MACRO_CLOCK_PS_PER_UM = 0.5
 export MACRO_CLOCK_REACH_UM = 60

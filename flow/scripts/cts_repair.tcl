@@ -1,9 +1,18 @@
 # Tree buffers next to the registers they drive
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
+# Clock pin slew, port registers within a band of the mean clock arrival,
+# and slew again where the balance hung registers on a clock gate
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_slew.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
+clock_slew_repair
+port_clock_balance
+clock_slew_repair
+
 # The port budgets count from the mean register clock arrival, which the
 # constraints read only once the tree exists, so they are read again here.
-set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
 # Macro clock pins back on the tree, early

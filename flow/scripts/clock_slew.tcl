@@ -1,0 +1,135 @@
+# CLOCK PIN SLEW
+# The specification's sign-off bound on register clock pins is 60 ps at the
+# typical corner. After the leaf copies and the port register balance, the
+# nets whose clock pins still see more than CLOCK_PIN_SLEW_PS at the slow
+# corner (placement parasitics) are mended, in up to three rounds:
+#  - a clock gate that drives registers directly (port registers hung on it
+#    by the balance) takes the next larger ICG;
+#  - a tree buffer with registers more than half CLOCK_LEAF_SPAN_UM away
+#    gets a copy on the same parent net, placed among those registers;
+#  - a tree buffer whose registers are all near takes the next larger
+#    buffer.
+
+set ::clock_slew_gates {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set ::clock_slew_buffers {BUFx12 BUFx16f BUFx24}
+
+# The next larger master in a list of stems, or "" at the end of it.
+proc clock_slew_larger {master stems} {
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_.)$} $master -> stem suffix]} {
+    return ""
+  }
+  set index [lsearch -exact $stems $stem]
+  if {$index < 0 || $index + 1 >= [llength $stems]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster "[lindex $stems [expr {$index + 1}]]$suffix"]
+}
+
+proc clock_slew_repair {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($::env(CLOCK_LEAF_SPAN_UM) * $dbu / 2)}]
+  set limit $::env(CLOCK_PIN_SLEW_PS)
+  set copies 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [dict create]
+    set worst 0
+    foreach pin [sta::all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        dict set nets [$net getName] $net
+      }
+    }
+    puts [format "clock slew round %d: worst %.1f ps, %d nets over %s ps" $round $worst [dict size $nets] $limit]
+    if {[dict size $nets] == 0} {
+      break
+    }
+    set mended 0
+    dict for {name net} $nets {
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set larger [clock_slew_larger $master $::clock_slew_gates]
+        if {$larger ne ""} {
+          $inst swapMaster $larger
+          incr mended
+        }
+        continue
+      }
+      if {![string match BUF* $master]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set far {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        set sink_master [[$sink getMaster] getName]
+        if {![string match DFF* $sink_master] && ![string match SDF* $sink_master]} {
+          continue
+        }
+        set sbox [$sink getBBox]
+        set sx [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set sy [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {abs($sx - $x) + abs($sy - $y) > $reach} {
+          lappend far [list $sx $sy $iterm]
+        }
+      }
+      if {[llength $far] == 0} {
+        set larger [clock_slew_larger $master $::clock_slew_buffers]
+        if {$larger ne ""} {
+          $inst swapMaster $larger
+          incr mended
+        }
+        continue
+      }
+      set parent ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set parent [$iterm getNet]
+        }
+      }
+      if {$parent eq "" || $parent == "NULL"} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_slew_[incr copies]"]
+      set leaf [odb::dbNet_create $block "clknet_slew_$copies"]
+      $leaf setSigType CLOCK
+      foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $parent
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $leaf
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach point $far {
+        lassign $point sx sy iterm
+        $iterm disconnect
+        $iterm connect $leaf
+        incr sum_x $sx
+        incr sum_y $sy
+      }
+      set n [llength $far]
+      $copy setLocation [expr {$sum_x / $n - [[$copy getMaster] getWidth] / 2}] \
+        [expr {$sum_y / $n - [[$copy getMaster] getHeight] / 2}]
+      $copy setPlacementStatus PLACED
+      incr mended
+    }
+    puts "clock slew round $round: $mended nets mended"
+    if {$mended == 0} {
+      break
+    }
+  }
+}
