@@ -129,6 +129,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN  = 10
+# Rounds of delay cells for hold on the global routes (hold_insert.tcl)
+export HOLD_INSERT_ROUNDS = 6
 # Slew is repaired to 80% of the limit: routing adds to the placement estimate
 # (pass1: scan data pins at 396 ps against 320 after routing)
 export SLEW_MARGIN = 20

@@ -1,8 +1,9 @@
 # REPAIR ON GLOBAL ROUTES
 # The flow's own repair after global routing also mends hold, and there it
 # reroutes at every move: 644 hold endpoints took over an hour for a quarter
-# of their slack. Here setup is repaired on the global routes, and hold is
-# left to the ECO on the routed database (eco.tcl), where the wires are known.
+# of their slack. Here setup is repaired on the global routes, and hold by
+# delay cells on the missing endpoints' pins (hold_insert.tcl); what is left
+# goes to the ECO on the routed database (eco.tcl), where the wires are known.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
@@ -18,6 +19,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -v
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# HOLD
+source [file join [file dirname [info script]] hold_insert.tcl]
+hold_insert
 
 # SUMMARY
 estimate_parasitics -global_routing
