@@ -40,7 +40,6 @@ proc clock_leaf_sinks {net} {
 }
 
 proc clock_leaf_split {buffer net} {
-  set block [ord::get_db_block]
   set sinks [clock_leaf_sinks $net]
   if {[llength $sinks] < 2} {
     return
@@ -59,31 +58,13 @@ proc clock_leaf_split {buffer net} {
   }
   set points [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $points]
   set far [lrange $points [expr {[llength $points] / 2}] end]
-  set parent ""
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
-    }
-  }
-  if {$parent eq "" || $parent == "NULL"} {
+  set parent [clock_buffer_parent $buffer]
+  if {$parent eq ""} {
     return
   }
-  set name "[$buffer getName]_copy[incr ::clock_leaf_copies]"
-  set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-  set leaf [odb::dbNet_create $block "[$net getName]_copy$::clock_leaf_copies"]
-  $leaf setSigType CLOCK
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $parent
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $leaf
-    }
-  }
-  foreach point $far {
-    set iterm [lindex $point 2]
-    $iterm disconnect
-    $iterm connect $leaf
-  }
+  incr ::clock_leaf_copies
+  lassign [clock_buffer_insert [$buffer getMaster] "[$buffer getName]_copy$::clock_leaf_copies" $parent \
+             "[$net getName]_copy$::clock_leaf_copies" [lmap point $far {lindex $point 2}]] copy leaf
   set box [$buffer getBBox]
   $copy setLocation [$box xMin] [$box yMin]
   $copy setPlacementStatus PLACED

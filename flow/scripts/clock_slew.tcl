@@ -93,37 +93,16 @@ proc clock_slew_repair {} {
         }
         continue
       }
-      set parent ""
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          set parent [$iterm getNet]
-        }
-      }
-      if {$parent eq "" || $parent == "NULL"} {
+      set parent [clock_buffer_parent $inst]
+      if {$parent eq ""} {
         continue
       }
-      set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_slew_[incr copies]"]
-      set leaf [odb::dbNet_create $block "clknet_slew_$copies"]
-      $leaf setSigType CLOCK
-      foreach iterm [$copy getITerms] {
-        if {[$iterm isInputSignal]} {
-          $iterm connect $parent
-        } elseif {[$iterm isOutputSignal]} {
-          $iterm connect $leaf
-        }
-      }
-      set sum_x 0
-      set sum_y 0
-      foreach point $far {
-        lassign $point sx sy iterm
-        $iterm disconnect
-        $iterm connect $leaf
-        incr sum_x $sx
-        incr sum_y $sy
-      }
-      set n [llength $far]
-      $copy setLocation [expr {$sum_x / $n - [[$copy getMaster] getWidth] / 2}] \
-        [expr {$sum_y / $n - [[$copy getMaster] getHeight] / 2}]
+      incr copies
+      lassign [clock_buffer_insert [$inst getMaster] "clkbuf_slew_$copies" $parent "clknet_slew_$copies" \
+                 [lmap point $far {lindex $point 2}]] copy leaf
+      lassign [clock_buffer_centre [lmap point $far {[lindex $point 2] getInst}]] centre_x centre_y
+      $copy setLocation [expr {$centre_x - [[$copy getMaster] getWidth] / 2}] \
+        [expr {$centre_y - [[$copy getMaster] getHeight] / 2}]
       $copy setPlacementStatus PLACED
       incr mended
     }

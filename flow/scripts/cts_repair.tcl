@@ -1,4 +1,5 @@
 # Tree buffers next to the registers they drive
+source [file join [file dirname [info script]] clock_buffer.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 
 # Clock pin slew, port registers within a band of the mean clock arrival,

@@ -29,6 +29,44 @@ proc port_clock_sequential {master} {
   return [expr {[string match DFF* $master] || [string match SDF* $master]}]
 }
 
+# From the given nets through combinational cells to the registers they
+# reach: downstream through input pins (direction input) or upstream through
+# output pins (direction output). The registers are added to the dict named
+# by registers_name, keyed by database instance name.
+proc port_clock_trace {nets direction registers_name} {
+  upvar 1 $registers_name registers
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "input" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+        continue
+      }
+      if {[port_clock_sequential $master]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next getNet] == "NULL" || [[$next getNet] isSpecial]} {
+          continue
+        }
+        if {$direction eq "input" ? [$next isOutputSignal] : [$next isInputSignal]} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+}
+
 # The registers that start or end a path at a listed port, found through
 # combinational cells in the database: a dict keyed by database instance name.
 proc port_clock_registers {} {
@@ -53,60 +91,8 @@ proc port_clock_registers {} {
       }
     }
   }
-  set seen [dict create]
-  while {[llength $forward]} {
-    set forward [lassign $forward net]
-    if {[dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
-        continue
-      }
-      if {[port_clock_sequential $master]} {
-        dict set registers [$inst getName] 1
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
-          lappend forward [$out getNet]
-        }
-      }
-    }
-  }
-  set seen [dict create]
-  while {[llength $backward]} {
-    set backward [lassign $backward net]
-    if {[dict exists $seen [$net getId]]} {
-      continue
-    }
-    dict set seen [$net getId] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
-        continue
-      }
-      if {[port_clock_sequential $master]} {
-        dict set registers [$inst getName] 1
-        continue
-      }
-      foreach in [$inst getITerms] {
-        if {[$in isInputSignal] && [$in getNet] != "NULL" && ![[$in getNet] isSpecial]} {
-          lappend backward [$in getNet]
-        }
-      }
-    }
-  }
+  port_clock_trace $forward input registers
+  port_clock_trace $backward output registers
   return $registers
 }
 
@@ -179,12 +165,7 @@ proc port_clock_round {registers round} {
         if {![string match BUF* [[$buffer getMaster] getName]]} {
           continue
         }
-        set upper ""
-        foreach iterm [$buffer getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
-            set upper [$iterm getNet]
-          }
-        }
+        set upper [clock_buffer_parent $buffer]
         if {$upper eq ""} {
           continue
         }
@@ -196,37 +177,16 @@ proc port_clock_round {registers round} {
       }
     }
   }
-  # A buffer of the database's own, since insert_buffer on the propagated
-  # tree stops with EST-0104 here.
   set master [[ord::get_db] findMaster $::env(PORT_CLOCK_DELAY_CELL)]
   set buffers 0
   dict for {net_name entries} $early_by_net {
-    set net [$block findNet $net_name]
     set name port_clock_r${round}_[incr buffers]
-    set buffer [odb::dbInst_create $block $master $name]
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    foreach iterm [$buffer getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $net
-      } elseif {[$iterm isOutputSignal]} {
-        $iterm connect $leaf
-      }
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach entry $entries {
-      lassign $entry inst pin
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $leaf
-      set box [$inst getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set n [llength $entries]
-    $buffer setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
+    lassign [clock_buffer_insert $master $name [$block findNet $net_name] ${name}_net \
+               [lmap entry $entries {sta::sta_to_db_pin [lindex $entry 1]}]] buffer leaf
+    lassign [clock_buffer_centre [lmap entry $entries {lindex $entry 0}]] centre_x centre_y
+    $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
+    set n [llength $entries]
     incr moved $n
   }
   return $moved
