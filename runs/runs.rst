@@ -249,3 +249,43 @@ Area is standard-cell area from the stage's own report.
      - 
      - rtl fails with the flop renaming, passes without it
      - pass2.rst
+   * - rtlp3
+     - 1747ade
+     - synthesis without FSM extraction, signoff --only rtl
+     - 
+     - 
+     - 
+     - 
+     - 
+     - rtl passes (38,907 points, 5 on random cycles)
+     - pass3.rst
+   * - pass3, clock tree
+     - 1747ade
+     - clock tree, slew and port balance, repair (flow 4efaea2)
+     - 
+     - 
+     - -98.3 (RSZ-0064)
+     - 
+     - 
+     - 43 leaf copies; port registers within 25 ps
+     - pass3.rst
+   * - pass3, global route
+     - 1747ade
+     - global route, setup repair, hold cells (flow 292948c)
+     - -3.5
+     - -4.5
+     - +10.0
+     - 0
+     - 
+     - 1,096 delay cells
+     - pass3.rst
+   * - pass3, routed
+     - 1747ade
+     - two router iterations, one repair step, finish, signoff --record (9fee678)
+     - -33.6
+     - -246
+     - -0.9 (FF)
+     - 
+     - 198
+     - 11,402
+     - pass3.rst, signoff_pass3_9fee678.txt

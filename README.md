@@ -9,28 +9,25 @@ ASAP7 block at 1.0 GHz with nine SRAM macros, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![block after detailed routing, pass1](runs/cckd_routed_pass1.png)
+![block after detailed routing, pass3](runs/cckd_routed_pass3.png)
 
 **Status: not signed off.** The RTL is frozen (commit 1747ade). The
-first whole `signoff` run is in: variant pass1, the freeze run's netlist
-(c411862) after the router's first two iterations, with fill and GDS but
-no ECO, judged at flow commit f834d15. It fails ten checks (crossings,
-rtl, routing, ir, drc, lvs, slack, clocks, electrical and record) and
-passes the other 19 (runs/first_pass_route.rst, excerpt in
-runs/signoff_pass1_c411862.txt). With corrected entries crossings
-passes. Every own check meets its limit on pass1; idle power, at 11.64%,
-is over our 10% budget. The ECO on the routed database, now run in separate
-extraction and repair runs of openroad, and the rest of the detailed route are
-the open steps. Open items stand in `signoff/pending`.
-
-pass2, the frozen RTL taken again through the flow of 9bc155b (scan_out port
-buffers, slew repaired to 80% of the limit, more supply straps in the south
-and over the memory macros), has reached global routing with no overflow
-(setup -13.9 ps, hold -96.2 ps before the ECO); its detailed route is not
-finished (runs/pass2.rst). The rtl check's failure is traced to the flop
-names that the synthesis script gives: the same RTL synthesised without that
-renaming passes rtl. A correct renaming and the layout of its netlist are
-open.
+recorded whole `signoff` run is pass3: the frozen RTL through the flow of
+292948c (synthesis without FSM extraction; wide clock leaves split, clock
+pin slew mended and port registers balanced after the tree; hold by delay
+cells on the global routes), the router's first two iterations and one
+search-and-repair step, fill and GDS, no ECO, run with --record at commit
+9fee678 (runs/pass3.rst, excerpt in runs/signoff_pass3_9fee678.txt,
+figures in runs/signoff.csv). It passes 21 checks, rtl among them, and
+fails seven with pending rows: slack (setup -33.6 ps at 24 endpoints, hold
+-0.9 ps at one), clocks (port registers up to 73.9 ps from the mean
+against 50; 13 clock pins at up to 62.1 ps against 60), electrical (59
+pins over the slew limit, worst on test_mode's inverter), routing (198
+violations), lvs (11 shorts), drc (21 markers) and ir (3.67% and 4.32%
+against 2.4%). The record check failed on that run only because its
+pending row had nothing left under it; the row is gone. Every own check
+meets its limit on pass3; idle power, at 12.67%, is over our 10% budget.
+Open items stand in `signoff/pending`.
 
 ## RTL freeze and outline
 
@@ -65,46 +62,50 @@ Each figure names the run that made it and the commit of its RTL. The base
 run's RTL is 8db8aad, the freeze run's c411862 (the frozen RTL 1747ade's
 netlist), placed with the flow of eb726cf and taken from the clock tree on
 with that of 8a9483c. pass1 is the freeze route after its first two
-router iterations, finished and judged at flow commit f834d15.
+router iterations, finished and judged at flow commit f834d15. pass3 is
+the frozen RTL 1747ade through the flow of 292948c, judged with --record
+at 9fee678; routed figures below are pass3's unless named otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| synthesised cells | 150,000 (1.5 x the 100,000 ceiling) | 70,675 | flow synthesis, c411862 and 1747ade |
+| synthesised cells | 150,000 (1.5 x the 100,000 ceiling) | 71,265 without FSM extraction (70,675 with it) | signoff size, pass3, 1747ade; flow synthesis, c411862 |
 | decision interval in a burst (`bench_symbol_cycles`) | 727 cycles | 650 | signoff bench, 1747ade |
 | macro accesses in idle (`bench_sram_idle`) | 0 | 0 | signoff bench, 1747ade |
 | two-chain against four-chain accesses | 0.55 | 0.50 (9,376 / 18,752) | signoff bench, 1747ade |
 | samples refused at line rate, worst pattern (`bench_line_ready_low`) | 0 | 0 | signoff bench (line_rate run), 1747ade |
-| decision to first corrected bin | 11 cycles | 9 | `make loop-latency`, c411862 |
+| decision to first corrected bin | 11 cycles | 9 | `make loop-latency`, c411862; again at 9fee678 |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 28, 19 (the 3 survivors change no port behaviour, runs/first_pass.rst) | signoff mutants, 1747ade |
 | coverage, lines and branches | 90%, 90% | 99.70%, 99.15% | signoff coverage, 1747ade |
 | setup after the tree, SS, flow SDC | 0 ps | +0.2 ps | freeze, c411862 |
 | setup at global routing, SS | 0 ps | -12.4 ps | freeze, c411862 |
 | global-route overflow | 0 | 0 | freeze, c411862 |
-| setup, routed, every mode and corner | 0 ps | -29.3 ps (SS, func and mbist; 47 and 51 endpoints), no ECO | signoff slack, pass1, c411862 |
-| hold, routed, every mode and corner | 0 ps | -73.7, -78.8, -84.3 ps at SS, TT, FF; -3.6 ps at scan_out[11], no ECO | signoff slack, pass1, c411862 |
-| register clock pins over 60 ps at the typical corner | none | 33 of 12,528, worst 198.7 ps | signoff clocks, pass1, c411862 |
-| port registers from the mean clock arrival | 50 ps | 180 ps (SS), 89 of 226 over | signoff clocks, pass1, c411862 |
-| slew, SS | 320 ps | 396 ps, 59 pins over (scan data inputs) | signoff electrical, pass1, c411862 |
-| static IR drop per rail | 2.4% at full load | 4.86% VDD, 5.64% VSS, at u_yb.u_ram | signoff ir, pass1, c411862 |
-| DRC, LVS | clean | 151 markers on 85 of 425 windows; 121 shorts (the route is unfinished) | signoff drc, lvs, pass1, c411862 |
-| router violations | 0 | 2,919 after two iterations | signoff routing, pass1, c411862 |
-| crossings, every mode | listed and structured | 10 of 10 items with corrected entries (79 unlisted on the first run) | signoff --only crossings, pass1, c411862 |
-| equivalence with synthesis; bench on the final netlist | pass | pass (6 of 6; 24 of 24) | signoff equiv, gatesim, pass1, c411862 |
-| final netlist against the RTL | pass | fail: 7,980 of 12,688 registers differ, 189 RTL registers unpaired | signoff rtl, pass1, c411862 against 1747ade |
-| synthesised netlist against the RTL | pass | fail with the script's flop renaming (7,999 of 12,692); pass without it (39,433 points, 5 on random cycles) | signoff --only rtl on 1_synth.odb, 1747ade, flow 9bc155b (runs/pass2.rst) |
-| global route, pass2 | overflow 0 | 0; setup -13.9 ps, hold -96.2 ps before the ECO | pass2, 1747ade, flow 9bc155b |
-| constraints in every mode | pass | sdc 30, constrained 26, exceptions 3 items pass | signoff, pass1, c411862 |
-| standard-cell and total power in the workload | none given | 54.1 mW, of which macros 41.2 (Liberty placeholders) | signoff power, pass1, c411862 |
-| flops behind clock gates | 92% | 97.85% | `make cg-share`, pass1, c411862 |
-| SLVT share of cells | 28% | 5.60% | `make vt-share`, pass1, c411862 |
-| utilisation of the notched core | 54% at synthesis | 53.5% at synthesis, 55.8% routed | `make outline`, c411862; `make utilisation`, pass1, c411862 |
-| control outputs known after a minimum reset | none unknown | none unknown | `make xcheck`, pass1, c411862 |
-| scan shift through all 16 chains | pass | pass (12,520 flops, 825 or 826 a chain, chain 15 133) | `make scan-shift`, pass1, c411862 |
-| MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist`, pass1, c411862 |
-| idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 11.64% and 59.40% of 17.28 mW, idle over its budget | `make power-ratios`, pass1, extracted parasitics, c411862 |
+| setup, routed, every mode and corner | 0 ps | -33.6 ps (SS, func and mbist; 24 endpoints), no ECO | signoff slack, pass3, 1747ade (pass1: -29.3) |
+| hold, routed, every mode and corner | 0 ps | -0.9 ps at FF (1 endpoint, a scan data pin), no ECO | signoff slack, pass3, 1747ade (pass1: -84.3) |
+| register clock pins over 60 ps at the typical corner | none | 13 of 12,528, worst 62.1 ps | signoff clocks, pass3, 1747ade (pass1: 33, 198.7 ps) |
+| port registers from the mean clock arrival | 50 ps | 73.9 ps (SS), 22 of 228 over; 55.3 ps (TT), 9 over | signoff clocks, pass3, 1747ade (pass1: 180 ps) |
+| slew, SS | 320 ps | 380.7 ps, 59 pins over (worst on test_mode's inverter) | signoff electrical, pass3, 1747ade |
+| static IR drop per rail | 2.4% at full load | 3.67% VDD, 4.32% VSS, at u_yb.u_ram | signoff ir, pass3, 1747ade (pass1: 4.86%, 5.64%) |
+| DRC, LVS | clean | 21 markers on 85 of 425 windows; 11 shorts | signoff drc, lvs, pass3, 1747ade |
+| router violations | 0 | 198 after two iterations and one repair step | signoff routing, pass3, 1747ade |
+| crossings, every mode | listed and structured | 10 of 10 items | signoff crossings, pass3, 1747ade |
+| equivalence with synthesis; bench on the final netlist | pass | pass (6 of 6; 24 of 24) | signoff equiv, gatesim, pass3, 1747ade |
+| final netlist against the RTL | pass | pass (7 of 7; 38,907 compare points, 5 on random cycles) | signoff rtl, pass3, 1747ade |
+| synthesised netlist against the RTL | pass | pass without FSM extraction (rtlp3); failed with it (7,999 of 12,692, pass2's netlist) | signoff --only rtl on 1_synth.odb, 1747ade, flow 4b869a8 (runs/pass3.rst) |
+| global route, pass3 | overflow 0 | 0; setup -3.5 ps, hold +10.0 ps after 1,096 delay cells | pass3, 1747ade, flow 292948c |
+| constraints in every mode | pass | sdc 30, constrained 26, exceptions 3 items pass | signoff, pass3, 1747ade |
+| standard-cell and total power in the workload | none given | 54.5 mW, of which macros 41.2 (Liberty placeholders) | signoff power, pass3, 1747ade |
+| flops behind clock gates | 92% | 97.85% | `make cg-share`, pass3, 1747ade |
+| SLVT share of cells | 28% | 7.24% | `make vt-share`, pass3, 1747ade |
+| utilisation of the notched core | 54% at synthesis | 53.5% at synthesis, 56.39% routed | `make outline`, c411862; `make utilisation`, pass3, 1747ade |
+| control outputs known after a minimum reset | none unknown | none unknown | `make xcheck`, pass3, 1747ade |
+| scan shift through all 16 chains | pass | pass (12,520 flops, 825 or 826 a chain, chain 15 133) | `make scan-shift`, pass3, 1747ade |
+| MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist`, pass3, 1747ade |
+| idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 12.67% and 59.83% of 17.69 mW, idle over its budget | `make power-ratios`, pass3, extracted parasitics, 1747ade (pass1: 11.64%, 59.40%) |
 | every own check fails on a bad input | each fails | each of 9 fails (`make selftest`, 7 min) | base global route, 8db8aad |
 
-CI (`.ci/run` on a clean clone of 9bc155b, with an empty HOME, at 3
+CI (`.ci/run` on a clean clone of 9fee678, with an empty HOME, at 3
+threads beside a whole signoff run at 12) passed in 14 minutes. Later
+commits of this stop change only records and documents. CI (`.ci/run` on a clean clone of 9bc155b, with an empty HOME, at 3
 threads beside a detailed route at 12) passed in 24 minutes. Earlier, CI
 (`.ci/run` on a clean clone of commit 6a3bf4a, with an empty HOME)
 passed in 22 minutes on this machine, and again on 5ac25bd in 97 minutes
@@ -132,13 +133,15 @@ Test command: `make ci`
 | `make cg-share`, `vt-share`, `utilisation`, `power-ratios`, `loop-latency` | the project's own measurements |
 | `make synth-counts` | synthesis at 7, 8 and 10 lanes |
 
-`make signoff` has not yet run end to end. Its stages took, on this
-machine: synthesis 6 minutes (the canonical read included), floorplan and
-placement 15, the clock tree with its repair 9 (base run, 8 threads),
-global routing with setup repair 26 (freeze run, 7 threads), the first
-two iterations of detailed routing 2 h 12 min (freeze run, 15 threads),
-fill, final report and GDS 8 minutes (pass1, 3 threads), and the whole
-`signoff` run 98 minutes (pass1, 3 cores beside a detailed route).
+`make signoff` has not yet run end to end. pass3's stages took, on this
+machine, at 12 to 15 threads: synthesis 2 minutes, floorplan and
+placement 8, the clock tree with its repair 4, global routing with setup
+repair and hold cells 8.5, the first two iterations of detailed routing
+47, `make route-resume` 42 (one pass over every tile and one repair step,
+at its 55-minute budget), fill, final report and GDS 10, and the whole
+`signoff` run 23 minutes at 12 threads. pass3 went from global routing to
+finishing without the ECO (ORFS steps do-5_3_fillcell do-5_route
+do-finish do-gds after `make route-resume`).
 The function checks take 6.5 minutes, `make selftest` 7 and
 `make power-ratios` about 20.
 
