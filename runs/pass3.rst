@@ -111,6 +111,15 @@ of cells, 514,112 um of wire and 830,576 vias, power 54.5 mW in the
 workload of which 41.2 mW is the macros' (Liberty placeholder tables),
 clock 4.02 mW, leakage 1.28 mW; mean clock arrival at SS 655 ps.
 
+Route continued a second time. A copy of pass3's routed database
+(variant pass3b) was given a second `make route-resume` (budget 50 min,
+14 threads) to lower the 347 router violations. Its pass over every tile
+stopped 11 minutes in with DRT-1231 (pin u_isi.g_chain[0].slice[38]/SE
+has no access point), on a pin that the first resume had routed. This is
+the trap that an ECO's route can meet on a routed block; the remedy known
+for it, destroying that net's wires and routing again, is not yet in
+drt_steps.tcl. pass3 stays as the first resume left it.
+
 Port registers after routing. The balance after the tree brought all 228
 port registers of clk within 25 ps of the mean on placement parasitics;
 routed, 22 stand up to 73.9 ps from it at SS. The routed clock wires
