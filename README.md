@@ -103,9 +103,9 @@ at 9fee678; routed figures below are pass3's unless named otherwise.
 | idle and two-chain standard-cell power | 15% and 60% of full load (idle budget 10%) | 12.67% and 59.83% of 17.69 mW, idle over its budget | `make power-ratios`, pass3, extracted parasitics, 1747ade (pass1: 11.64%, 59.40%) |
 | every own check fails on a bad input | each fails | each of 9 fails (`make selftest`, 7 min) | base global route, 8db8aad |
 
-CI (`.ci/run` on a clean clone of 9fee678, with an empty HOME, at 3
-threads beside a whole signoff run at 12) passed in 14 minutes. Later
-commits of this stop change only records and documents. CI (`.ci/run` on a clean clone of 9bc155b, with an empty HOME, at 3
+CI (`.ci/run` on a clean clone of 7d0313f, with an empty HOME, at the
+Makefile's 8 threads) passed in 12 minutes; on 9fee678, at 3 threads
+beside a whole signoff run at 12, in 14. CI (`.ci/run` on a clean clone of 9bc155b, with an empty HOME, at 3
 threads beside a detailed route at 12) passed in 24 minutes. Earlier, CI
 (`.ci/run` on a clean clone of commit 6a3bf4a, with an empty HOME)
 passed in 22 minutes on this machine, and again on 5ac25bd in 97 minutes
