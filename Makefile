@@ -95,8 +95,11 @@ eco-run:
 	@grep -q "^ECO EXTRACTED" $(LOG_DIR)/5_4_eco_extract.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=5_4_pre_eco.odb ECO_PLACED=5_4_eco_placed.odb ECO_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef
-	@grep -q "^ECO REPAIRED" $(LOG_DIR)/5_4_eco.log || { echo "ECO FAIL, see $(LOG_DIR)/5_4_eco.log"; exit 1; }
-	@touch $(ECO_FOUND_PINS); \
+	@if grep -q "^ECO NOTHING TO MEND" $(LOG_DIR)/5_4_eco.log; then \
+	  echo "ECO nothing to mend: 5_route.odb goes on unchanged"; touch $(ECO_DONE); exit 0; \
+	fi; \
+	grep -q "^ECO REPAIRED" $(LOG_DIR)/5_4_eco.log || { echo "ECO FAIL, see $(LOG_DIR)/5_4_eco.log"; exit 1; }; \
+	touch $(ECO_FOUND_PINS); \
 	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  log=$(LOG_DIR)/5_4_eco_route_$$attempt.log; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
@@ -105,7 +108,7 @@ eco-run:
 	    ECO_REROUTE_PINS="$(ECO_REROUTE_PINS) $(ECO_FOUND_PINS)" ECO_FOUND_PINS=$(ECO_FOUND_PINS); \
 	  grep -q "^ECO ROUTE AGAIN" $$log || break; \
 	done; \
-	grep -q "^ECO DONE" $$log || { echo "ECO FAIL, see $$log"; exit 1; }
+	grep -q "^ECO DONE" $$log || { echo "ECO FAIL, see $$log"; exit 1; }; \
 	touch $(ECO_DONE)
 
 final: eco

@@ -127,6 +127,8 @@ export MACRO_CLOCK_PS_PER_UM = 0.5
 export MACRO_CLOCK_REACH_UM = 60
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_PS = 40
+# The wrappers' macro clock gates, without their threshold voltage suffix
+export MACRO_CLOCK_GATE = ICGx3
 # Port registers are brought within PORT_CLOCK_BAND_PS of the mean clock
 # arrival at the slow corner (port_clock.tcl); sign-off's bound is 5% of the
 # period. Early ones get BUFx2 on their clock pin, late ones move up a level.
@@ -148,6 +150,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 # REPAIR
 export HOLD_SLACK_MARGIN  = 10
+# The ECO on the routed database mends hold below this margin only: its view
+# holds both corners and the flow's constraints, and read hold 1.4 ps lower
+# than sign-off did on pass4 (-1.19 against +0.2 ps).
+export ECO_HOLD_MARGIN = 0
 # Rounds of delay cells for hold on the global routes (hold_insert.tcl)
 export HOLD_INSERT_ROUNDS = 6
 # Slew is repaired to 80% of the limit: routing adds to the placement estimate

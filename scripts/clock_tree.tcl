@@ -29,10 +29,24 @@ if {$typical} {
 # DESIGN
 read_db $::env(CLOCK_TREE_ODB)
 read_sdc $::env(CLOCK_TREE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-# Clock wires as the tree was built (cts_prepare.tcl)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# PARASITICS
+# A routed database is timed with its extracted parasitics at every corner;
+# one before routing with the placement estimate, its clock wires as the
+# tree was built (cts_prepare.tcl).
+if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_TREE_SPEF)]} {
+    utl::error FLW 943 "no parasitics file $::env(CLOCK_TREE_SPEF)"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CLOCK_TREE_SPEF)
+  }
+  set parasitics "extracted parasitics, [file tail $::env(CLOCK_TREE_SPEF)]"
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 source [file join [file dirname [info script]] .. flow scripts port_clock.tcl]
 set block [ord::get_db_block]
@@ -155,7 +169,7 @@ foreach inst [$block getInsts] {
 }
 
 # REPORT
-puts "Clock arrival at the register clock pins (ps, [file tail $::env(CLOCK_TREE_ODB)], placement parasitics)"
+puts "Clock arrival at the register clock pins (ps, [file tail $::env(CLOCK_TREE_ODB)], $parasitics)"
 puts [format "%-9s %-8s %6s %8s %8s %8s %8s %5s  %s" clock corner count mean min max skew ports "port spread from the mean"]
 foreach row $rows {
   puts $row

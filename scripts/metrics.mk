@@ -58,9 +58,11 @@ loop-latency:
 
 # CLOCK TREE
 # The variant's latest database with a tree: routed, globally routed or after the tree.
+# The routed one is timed with its extracted parasitics (6_final.spef).
 CLOCK_TREE_STAGE ?= $(firstword $(foreach stage,6_final 5_1_grt 4_cts,$(if $(wildcard $(RESULTS_DIR)/$(stage).odb),$(stage))))
 
 clock-tree:
 	@test -n "$(CLOCK_TREE_STAGE)" || { echo "clock-tree: no database with a clock tree in $(RESULTS_DIR)"; exit 1; }
 	$(ORFS) LOG_DIR=$(METRICS_DIR)/logs run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
-	  CLOCK_TREE_ODB=$(RESULTS_DIR)/$(CLOCK_TREE_STAGE).odb CLOCK_TREE_SDC=$(RESULTS_DIR)/$(CLOCK_TREE_STAGE).sdc
+	  CLOCK_TREE_ODB=$(RESULTS_DIR)/$(CLOCK_TREE_STAGE).odb CLOCK_TREE_SDC=$(RESULTS_DIR)/$(CLOCK_TREE_STAGE).sdc \
+	  CLOCK_TREE_SPEF=$(wildcard $(RESULTS_DIR)/$(CLOCK_TREE_STAGE).spef)

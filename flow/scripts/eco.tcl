@@ -35,6 +35,45 @@ proc report_eco {label} {
 
 report_eco before
 
+# NOTHING TO MEND
+# Every ECO round costs a detailed route pass over every tile (34 minutes
+# on p4e). Where the routed database has no setup or hold miss below
+# ECO_HOLD_MARGIN, no slew, capacitance or fanout violator and a buffer at
+# every signal port, the database goes on unchanged.
+proc eco_unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found [$bterm getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+set ::eco_hold_margin [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]
+set unbuffered [eco_unbuffered_ports]
+set misses [dict create \
+  setup [sta::endpoint_violation_count max] \
+  hold [expr {[sta::worst_slack_cmd min] < $::eco_hold_margin ? max(1, [sta::endpoint_violation_count min]) : 0}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count] \
+  fanout [sta::max_fanout_violation_count] \
+  unbuffered_ports [llength $unbuffered]]
+puts "ECO misses: $misses"
+if {$unbuffered ne ""} {
+  puts "ECO ports without a buffer: $unbuffered"
+}
+if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+  puts "ECO NOTHING TO MEND"
+  exit 0
+}
+
 # CELLS BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -61,14 +100,14 @@ if {[catch {repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repai
       -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose} msg]} {
   puts "ECO setup repair stopped: $msg"
 }
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
       -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose} msg]} {
   puts "ECO hold repair stopped: $msg"
 }
 
 # Endpoints that hold repair leaves (RSZ-0064) get a delay cell on their own pin
 source [file join [file dirname [info script]] hold_insert.tcl]
-hold_insert_round eco $::env(HOLD_SLACK_MARGIN) [expr {max($::env(SETUP_SLACK_MARGIN), 20)}]
+hold_insert_round eco $::env(ECO_HOLD_MARGIN) [expr {max($::env(SETUP_SLACK_MARGIN), 20)}]
 
 # Sizing for timing can load a net past its slew again
 unset_case_analysis [get_ports test_mode]

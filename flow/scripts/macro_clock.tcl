@@ -121,6 +121,25 @@ foreach item $::macro_clock_pins {
   dict lappend macros $inst_name $pin_name
 }
 
+# The wrappers' clock gates drive a macro clock pin of some 20 fF across the
+# macro's halo; at ICGx1 one of them gave that pin 321 ps of slew at the
+# slow corner against Liberty's 320 (pass4, u_yb.u_write_gate). They take
+# MACRO_CLOCK_GATE in the same threshold voltage.
+set gates_resized 0
+dict for {inst_name pin_names} $macros {
+  set inst [$block findInst $inst_name]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && [regexp {(_ASAP7_75t_.)$} $master -> suffix]} {
+    set larger [[ord::get_db] findMaster "$::env(MACRO_CLOCK_GATE)$suffix"]
+    if {$larger == "NULL"} {
+      utl::error FLW 933 "no master $::env(MACRO_CLOCK_GATE)$suffix"
+    }
+    $inst swapMaster $larger
+    incr gates_resized
+  }
+}
+puts "Macro clock gates resized to $::env(MACRO_CLOCK_GATE): $gates_resized"
+
 # The candidate nearest in time to the driver arrival wanted, among those
 # within the distance given
 proc nearest_in_time {candidates px py wanted limit ps_per_dbu} {

@@ -142,6 +142,10 @@ proc scan_out_sink {port_name} {
   return $bterm
 }
 
+# The RTL leaves scan_in unread, so the placer's port buffering passes it
+# by. Each scan_in port gets a buffer at the port here, as scan_out does
+# below; later repair had buffered all but scan_in[10] in pass4, whose first
+# flop lay near its port.
 proc scan_in_net {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -156,13 +160,22 @@ proc scan_in_net {port_name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  set name [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block $::port_buffer_master ${name}_buffer]
+  set chain_net [odb::dbNet_create $block ${name}_chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  lassign [port_location $bterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ::port_buffers
+  return $chain_net
 }
 
 # Port buffers for scan_out ports that have none: BUFx4, the port driver of
 # the constraints, placed just inside the core beside the port
-set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set port_buffers 0
+set ::port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::port_buffers 0
 proc port_location {bterm} {
   set core [[ord::get_db_block] getCoreArea]
   set box [$bterm getBBox]
@@ -195,13 +208,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # buffer and not the chain's last flop
     set port_net [odb::dbNet_create $block scan_out_${chain}_port]
     $sink connect $port_net
-    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_${chain}_buffer]
+    set buffer [odb::dbInst_create $block $::port_buffer_master scan_out_${chain}_buffer]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     lassign [port_location $sink] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    incr port_buffers
+    incr ::port_buffers
   } else {
     $sink connect $previous
   }
@@ -209,7 +222,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 puts "Scan chain lengths: $lengths"
-puts "Scan port buffers added: $port_buffers"
+puts "Scan port buffers added: $::port_buffers"
 
 # Tie cells left without a load go
 foreach inst [$block getInsts] {
