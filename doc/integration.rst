@@ -340,11 +340,16 @@ The corners are those of the kit's cells: SS at 0.63 V and 100 C, TT at
 
 - The kit's extraction rules hold one model, so the three SPEF files are
   the flow's one extraction.
-- Each SDC counts its port delays from the register nearest the mean clock
-  arrival at its corner and propagates the clocks through the netlist's
-  tree. The insertion delay is not written as `set_clock_latency`, because
-  OpenSTA would then take the clocks as ideal. The Liberty models carry it
-  as their clock tree paths.
+- Each SDC propagates the clocks through the netlist's tree and gives its
+  port delays as numbers from the clock edge at the block's clock port: the
+  budget plus the late (max) or early (min) clock arrival, at that corner,
+  of the register nearest the mean arrival, which the project's constraints
+  name as their reference pin. The file needs no other file and names no
+  internal pin. Its head gives each clock's insertion delay at that corner
+  (the mean of the registers' early and late arrivals, the earliest and the
+  latest), which the chip's tree balances against. It is not written as
+  `set_clock_latency`, because OpenSTA would then take the clocks as ideal.
+  The Liberty models carry it as their clock tree paths.
 - Each Liberty model is written from its own corner, from an SDC without a
   driving cell on the clock ports, so that no arc carries that cell's
   delay. MBIST has no model of its own, because its port budgets are those
@@ -355,7 +360,9 @@ is read into an empty design and checked against the database's pins and
 straps and the netlist's ports. The six Liberty models are checked against
 the LEF's pins and against each other (every output faster at FF than at
 SS). The netlist with the func SDC and the SPEF at SS must give the
-sign-off run's worst setup slack within 1 ps. On pass3 the LEF had 171
+sign-off run's worst setup slack within 1 ps, and the worst setup and
+hold slack from the inputs and to the outputs within 1 ps of those that
+the reference pins gave when the SDC was written. On pass3 the LEF had 171
 signal pins for 171 ports, each model 173 pins, and the worst setup slack
 read back was -33.55 ps, equal to sign-off's. Each check was seen to fail
 on a bad input. On pass4 the read-backs passed again: 171 signal pins, 6

@@ -114,5 +114,6 @@ views-check-timing:
 	@mkdir -p $(VIEWS_DIR)/logs
 	@VIEWS_LIBERTY="$(call VIEWS_PLATFORM,WC_NLDM_LIB_FILES) $(call VIEWS_PLATFORM,ADDITIONAL_LIBS)" \
 	  VIEWS_NETLIST=$(VIEWS_DIR)/cckd.v VIEWS_SDC=$(VIEWS_CHECK_SDC) VIEWS_SPEF=$(VIEWS_CHECK_SPEF) \
+	  VIEWS_PORTS=$(VIEWS_DIR)/reports/$(basename $(notdir $(VIEWS_CHECK_SDC))).ports \
 	  VIEWS_SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEWS_FIGURE=setup_slack_func_SS_ns \
 	  sta -no_init -no_splash -threads 1 -exit scripts/views/check_timing.tcl $(call VIEWS_VERDICT,timing)
