@@ -1,17 +1,11 @@
 read_db $::env(SELFTEST_ODB)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] common.tcl]
 
 # QN of a sequencer flop left open
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[string match {u_ctl.drain\[0\]*} $name]} {
-    set flop $inst
-    break
-  }
-}
+set flop [selftest_find {u_ctl.drain\[0\]*}]
 set pin [$flop findITerm QN]
 set net [$pin getNet]
 $pin disconnect
-puts "selftest: QN of $name left open, [$net getName] has no driver"
+puts "selftest: QN of [$flop getName] left open, [$net getName] has no driver"
 
 write_db $::env(SELFTEST_OUT)

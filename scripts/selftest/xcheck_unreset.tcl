@@ -1,15 +1,11 @@
 read_db $::env(SELFTEST_ODB)
+source [file join [file dirname [info script]] common.tcl]
 set block [ord::get_db_block]
 
 # dec_valid from an unreset register
 # The port buffer is fed from bit 0 of the decision register, which has no reset.
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[string match {u_argmax.decision_word\[0\]*} $name]} {
-    set register $inst
-    break
-  }
-}
+set register [selftest_find {u_argmax.decision_word\[0\]*}]
+set name [$register getName]
 foreach iterm [[[$block findBTerm dec_valid] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
     set buffer [$iterm getInst]

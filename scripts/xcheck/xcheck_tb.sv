@@ -4,36 +4,8 @@ module xcheck_tb;
   localparam logic [31:0] RING_ID_VALUE = 32'h434B_4431;
   localparam logic [31:0] FRAME_CFG_RESET = 32'h0000_000F;
 
-  logic clk = 1'b0;
-  logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic ring_in_valid = 1'b0;
-  logic [7:0] ring_in_data = 8'h00;
-  wire smp_ready, cof_ready, dec_valid, dec_eof, ring_out_valid;
-  wire [7:0] dec_data, ring_out_data;
-  wire [15:0] scan_out;
-
-  cckd dut (
-    .clk(clk), .rst_n(rst_n),
-    .smp_valid(1'b0), .smp_ready(smp_ready), .smp_i(10'd0), .smp_q(10'd0),
-    .smp_chain(2'd0), .smp_sof(1'b0), .smp_eof(1'b0),
-    .cof_valid(1'b0), .cof_ready(cof_ready), .cof_addr(12'd0), .cof_data(64'd0),
-    .dec_valid(dec_valid), .dec_ready(1'b1), .dec_data(dec_data), .dec_eof(dec_eof),
-    .ring_clk(ring_clk), .ring_rst_n(ring_rst_n), .ring_in_valid(ring_in_valid),
-    .ring_in_data(ring_in_data), .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data),
-    .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'd0), .scan_out(scan_out));
-
+  `include "idle_harness.svh"
   `include "ring_tasks.svh"
-
-  // CLOCKS
-  // The ring clock starts 3.3 ns late, so its edges never meet the core's.
-  always #0.5 clk = ~clk;
-
-  initial begin
-    #3.3;
-    forever #5 ring_clk = ~ring_clk;
-  end
 
   int core_edges = 0;
   int ring_edges = 0;
