@@ -39,7 +39,9 @@ report_eco before
 # Every ECO round costs a detailed route pass over every tile (34 minutes
 # on p4e). Where the routed database has no setup or hold miss below
 # ECO_HOLD_MARGIN, no slew, capacitance or fanout violator and a buffer at
-# every signal port, the database goes on unchanged.
+# every signal port that switches, the database goes on unchanged. On
+# pass5, test_mode, held at 0 here and in every mode of sign-off, met
+# logic without a buffer and was counted as a miss.
 proc eco_unbuffered_ports {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -49,7 +51,11 @@ proc eco_unbuffered_ports {} {
     }
     foreach iterm [$net getITerms] {
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend found [$bterm getName]
+        # A port that is constant in this view (test_mode) does not switch
+        set port [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+        if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] ni {0 1}} {
+          lappend found [$bterm getName]
+        }
         break
       }
     }
