@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route route-resume eco eco-run final ci-flow clean place-reports \
+.PHONY: synth floorplan place cts route route-resume eco eco-run eco-vt final ci-flow clean place-reports \
         ci-checks synth-counts outline bumps early signoff
 
 # STAGES
@@ -80,10 +80,33 @@ ECO_ROUTE_ATTEMPTS ?= 4
 ECO_REROUTE_PINS ?=
 ECO_FOUND_PINS = $(RESULTS_DIR)/5_4_eco_found_pins.txt
 
+# ECO_ROUTE = 1 runs the ECO with its detailed route (eco-run) ahead of the
+# threshold-voltage ECO (eco-vt). It is off: on pass5 the route's first pass
+# over every tile took 41 minutes and left 2,222 markers, and a step over
+# the marked tiles had taken 705 of them away after 44 minutes more.
+ECO_ROUTE ?= 0
+
 eco: route
 	@if [ ! -f $(ECO_DONE) ] || [ $(RESULTS_DIR)/5_3_fillcell.odb -nt $(ECO_DONE) ]; then \
-	  $(MAKE) --no-print-directory eco-run; \
+	  if [ "$(ECO_ROUTE)" = 1 ]; then $(MAKE) --no-print-directory eco-run || exit 1; fi; \
+	  $(MAKE) --no-print-directory eco-vt || exit 1; \
 	fi
+
+# eco-vt gives the registers that launch hold misses into macro inputs
+# their regular-threshold twin on the routed database, which needs no
+# route (flow/scripts/eco_vt_hold.tcl). 5_route.odb is kept as
+# 5_5_pre_vt.odb and replaced.
+eco-vt:
+	cp $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_5_pre_vt.odb
+	rm -f $(ECO_DONE)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_vt_extract \
+	  ECO_INPUT=5_5_pre_vt.odb ECO_SPEF=$(RESULTS_DIR)/5_5_eco_vt_before.spef
+	@grep -q "^ECO EXTRACTED" $(LOG_DIR)/5_5_eco_vt_extract.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
+	  ECO_INPUT=5_5_pre_vt.odb ECO_OUTPUT=$(RESULTS_DIR)/5_route.odb \
+	  ECO_SPEF=$(RESULTS_DIR)/5_5_eco_vt_before.spef
+	@grep -q "^ECO VT DONE" $(LOG_DIR)/5_5_eco_vt.log || { echo "ECO VT FAIL, see $(LOG_DIR)/5_5_eco_vt.log"; exit 1; }
+	touch $(ECO_DONE)
 
 # eco-run mends the variant's 5_route.odb without looking at the stages
 # before it, which may have been copied from another variant.
@@ -96,7 +119,7 @@ eco-run:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=5_4_pre_eco.odb ECO_PLACED=5_4_eco_placed.odb ECO_SPEF=$(RESULTS_DIR)/5_4_eco_before.spef
 	@if grep -q "^ECO NOTHING TO MEND" $(LOG_DIR)/5_4_eco.log; then \
-	  echo "ECO nothing to mend: 5_route.odb goes on unchanged"; touch $(ECO_DONE); exit 0; \
+	  echo "ECO nothing to mend: 5_route.odb goes on unchanged"; exit 0; \
 	fi; \
 	grep -q "^ECO REPAIRED" $(LOG_DIR)/5_4_eco.log || { echo "ECO FAIL, see $(LOG_DIR)/5_4_eco.log"; exit 1; }; \
 	touch $(ECO_FOUND_PINS); \
@@ -108,8 +131,7 @@ eco-run:
 	    ECO_REROUTE_PINS="$(ECO_REROUTE_PINS) $(ECO_FOUND_PINS)" ECO_FOUND_PINS=$(ECO_FOUND_PINS); \
 	  grep -q "^ECO ROUTE AGAIN" $$log || break; \
 	done; \
-	grep -q "^ECO DONE" $$log || { echo "ECO FAIL, see $$log"; exit 1; }; \
-	touch $(ECO_DONE)
+	grep -q "^ECO DONE" $$log || { echo "ECO FAIL, see $$log"; exit 1; }
 
 final: eco
 	$(ORFS) finish

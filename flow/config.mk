@@ -154,6 +154,13 @@ export HOLD_SLACK_MARGIN  = 10
 # holds both corners and the flow's constraints, and read hold 1.4 ps lower
 # than sign-off did on pass4 (-1.19 against +0.2 ps).
 export ECO_HOLD_MARGIN = 0
+# The threshold-voltage ECO (eco_vt_hold.tcl): registers that launch hold
+# paths into macro inputs below this margin at either corner take their
+# regular-threshold twin, unless a setup slack through them then falls
+# below the setup margin. Sign-off's typical corner is not in the flow's
+# view; pass5 missed hold there by 2.9 ps where the fast corner read 2.2.
+export ECO_VT_HOLD_MARGIN_PS = 8
+export ECO_VT_SETUP_MARGIN_PS = 10
 # Rounds of delay cells for hold on the global routes (hold_insert.tcl)
 export HOLD_INSERT_ROUNDS = 6
 # Slew is repaired to 80% of the limit: routing adds to the placement estimate
