@@ -12,8 +12,8 @@ read_spef $::env(VIEWS_SPEF)
 # MODE CONSTRAINTS
 # Port delays count from the register nearest the mean clock arrival at this
 # corner, which write_sdc names as their reference pin. The written view
-# resolves each reference pin to the number it stands for, the delay plus
-# that pin's late (max) or early (min) clock arrival, so that the view needs
+# resolves each reference pin to the number it stands for, an input delay
+# plus that pin's clock arrival and an output delay less it, so that the view needs
 # neither the netlist's registers nor the budget procedures. The clocks'
 # insertion delays, which the chip's tree balances against, head the file as
 # comments: a set_clock_latency would make OpenSTA take the clock as ideal.
@@ -75,13 +75,23 @@ proc views_resolved {line} {
   if {$split} {
     set sides {min max}
   }
+  # An input delay launches from the reference pin's late arrival for setup
+  # (max) and its early one for hold (min); an output delay is required
+  # against the capturing edge, early for setup and late for hold, and
+  # counts back from it.
   set lines {}
   foreach side $sides {
-    set arrival [get_property [get_pins $pin] arrival_${side}_rise]
-    if {$arrival eq "" || [string match *INF* $arrival]} {
-      error "no $side clock arrival at the reference pin $pin"
+    if {$command eq "set_input_delay"} {
+      set arrival [get_property [get_pins $pin] arrival_${side}_rise]
+      set sign 1
+    } else {
+      set arrival [get_property [get_pins $pin] arrival_[dict get {min max max min} $side]_rise]
+      set sign -1
     }
-    set words "$command [format %.3f [expr {$delay + $arrival}]] $before"
+    if {$arrival eq "" || [string match *INF* $arrival]} {
+      error "no clock arrival at the reference pin $pin"
+    }
+    set words "$command [format %.3f [expr {$delay + $sign * $arrival}]] $before"
     if {$split} {
       append words " -$side"
     }
