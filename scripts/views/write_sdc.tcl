@@ -75,19 +75,13 @@ proc views_resolved {line} {
   if {$split} {
     set sides {min max}
   }
-  # An input delay launches from the reference pin's late arrival for setup
-  # (max) and its early one for hold (min); an output delay is required
-  # against the capturing edge, early for setup and late for hold, and
-  # counts back from it.
+  # OpenSTA takes the reference pin's late arrival for a max delay and its
+  # early one for a min delay, on inputs and outputs alike; an input delay
+  # counts on from that edge, an output delay back from it.
+  set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
   set lines {}
   foreach side $sides {
-    if {$command eq "set_input_delay"} {
-      set arrival [get_property [get_pins $pin] arrival_${side}_rise]
-      set sign 1
-    } else {
-      set arrival [get_property [get_pins $pin] arrival_[dict get {min max max min} $side]_rise]
-      set sign -1
-    }
+    set arrival [get_property [get_pins $pin] arrival_${side}_rise]
     if {$arrival eq "" || [string match *INF* $arrival]} {
       error "no clock arrival at the reference pin $pin"
     }
