@@ -6,9 +6,10 @@ Its ports and registers are given in the interface specification and its
 implementation in the plan. These notes cover what the chip needs to place,
 clock, time, test and power it. A figure that is not measured yet is shown
 as a bracketed mark naming the run that gives it. Every figure given names
-its run. pass3 is the last layout routed and run through sign-off, and p4a
-is pass4 (the south floorplan, the gated macro clocks and the gate trunk
-tree) up to global routing.
+its run. pass5v is the layout these notes describe: pass5's routed
+database (make signoff on a clean clone of f92cc83) with the
+threshold-voltage ECO, signed off at 355e4bf. p4a is pass4 up to global
+routing.
 
 Outline and pins
 ----------------
@@ -115,25 +116,27 @@ buffers between them and the pin. SLVT buffer trees hang below each trunk
 gate, and delay cells bring the branches to one arrival. The nine macro
 clocks are gated in their wrappers, and their pins are fed about 50 ps
 before the mean (20 to 59 ps at SS on p4a). The arrivals below were
-measured by `make clock-tree` on p4a's globally routed database, with the
-clock wires estimated from placement. Sign-off on pass4's extracted
-parasitics put the mean at the `clk` port registers at 338 ps (SS), 261 ps
-(TT) and 218 ps (FF), with every port register within 24.1 ps of it, and
-the `ring_clk` port registers at 186, 142 and 118 ps.
+measured by `make clock-tree` on pass5v's routed database with its
+extracted parasitics (6_final.spef) at each corner. Sign-off on pass5v put
+the mean `clk` arrival at 339 ps (SS), 262 ps (TT) and 219 ps (FF), and
+`ring_clk` at 183, 140 and 116 ps.
 
 ==========  ======  =========  ======  ======  ======  =========================
 clock       corner  registers  mean    min     max     port registers, from the
                                                        mean (count)
 ==========  ======  =========  ======  ======  ======  =========================
-`clk`       SS      12,391     354.8   326.1   441.4   -19.6 to +11.8 (226)
-`clk`       TT      12,391     272.9   252.2   332.6   -18.3 to +16.0 (226)
-`clk`       FF      12,391     227.6   206.9   285.9   -20.7 to +18.8 (226)
-`ring_clk`  SS      137        192.8   184.8   202.7   -8.0 to +9.9 (33)
-`ring_clk`  TT      137        146.9   140.1   152.8   -6.8 to +5.8 (33)
-`ring_clk`  FF      137        120.9   114.7   125.5   -6.2 to +3.5 (33)
+`clk`       SS      12,391     339.0   310.6   408.6   -18.2 to +33.6 (228)
+`clk`       TT      12,391     261.6   241.6   300.5   -12.3 to +19.7 (228)
+`clk`       FF      12,391     218.8   202.1   253.9   -13.4 to +12.1 (228)
+`ring_clk`  SS      137        183.0   175.3   194.3   -7.7 to +11.3 (33)
+`ring_clk`  TT      137        140.2   133.3   147.0   -6.7 to +6.8 (33)
+`ring_clk`  FF      137        116.0   109.1   120.1   -6.7 to +4.2 (33)
 ==========  ======  =========  ======  ======  ======  =========================
 
-Times are in ps from the clock pin. pass3, routed with the tree builder's
+Times are in ps from the clock pin; the registers include the nine macro
+clock pins. The worst clock pin slew the same run reads is 61.8 ps at TT,
+at the clock pin of `u_cw0.u_ram` (a macro); sign-off's bound of 60 ps is on
+the register clock pins, whose worst it read at 59.3 ps on pass5n. pass3, routed with the tree builder's
 own tree, had a mean `clk` arrival of 655 ps at SS, 487 ps at TT and 392 ps
 at FF, with 22 port registers more than 50 ps from the mean at SS.
 
@@ -189,9 +192,10 @@ As built, p4a had a worst setup slack of +0.8 ps and a worst hold slack of
 port paths included.
 pass3's routed sign-off missed setup by 33.6 ps, worst on a path inside
 the transform, and 22 of its `clk` port registers stood more than 50 ps from
-the mean at SS. On pass4 every mode and corner met setup (worst +32.6 ps at SS, inside the
-block) and hold (worst +0.2 ps at FF, at a scan data input), and the
-outputs met their budgets by at least 34 ps (`dec_valid` at SS).
+the mean at SS. On pass5v every mode and corner met setup (worst +14.7 ps
+at SS, from `smp_valid` to the MBIST clock gate's enable) and hold (worst
++2.1 ps at FF, from `scan_in[7]` to a scan data input), and the outputs
+met their budgets by at least 73 ps (`dec_valid` at SS).
 
 Test modes
 ----------
@@ -305,14 +309,15 @@ M8, M9   1.6 um straps, M8 horizontal and M9 vertical, in VDD and VSS
   at TT, 41.2 mW of it in the macros from their Liberty placeholder tables
   with the macro clocks not yet gated, and on pass3's grid, which had a
   second set of M5 straps and fewer M8 and M9 pairs. pass4, with the macro
-  clocks gated and the present grid, dropped 2.12% on VDD (14.8 mV, at a
-  buffer beside the codeword macros) and 1.83% on VSS (12.8 mV, beside
-  `u_yb`).
-- The workload power of pass4 is 30.9 mW at TT, 18.0 mW of it in the macros
-  (an estimate from their Liberty tables). The specification counts the macros
-  at 13 mW as an estimate (1.5 mW each 256x64, 1.0 mW the 64x64).
-- The idle and two-chain ratios of the standard cells on pass4 are 11.73%
-  and 59.11% of 17.14 mW (pass3: 12.67% and 59.83% of 17.69 mW).
+  clocks gated and the present grid, dropped 2.12% on VDD and 1.83% on
+  VSS. pass5v drops 1.79% on VDD (12.5 mV, at a cell beside the codeword
+  macros, 176.7, 45.1 um) and 1.50% on VSS (10.5 mV, at `u_cw3`).
+- The workload power of pass5v is 30.9 mW at TT, 18.0 mW of it in the
+  macros (an estimate from their Liberty tables). The specification counts
+  the macros at 13 mW as an estimate (1.5 mW each 256x64, 1.0 mW the
+  64x64).
+- The idle and two-chain ratios of the standard cells on pass5v are 11.97%
+  and 59.24% of 17.21 mW (pass4: 11.73% and 59.11% of 17.14 mW).
 
 Hand-off views
 --------------
@@ -365,10 +370,11 @@ hold slack from the inputs and to the outputs within 1 ps of those that
 the reference pins gave when the SDC was written. On pass3 the LEF had 171
 signal pins for 171 ports, each model 173 pins, and the worst setup slack
 read back was -33.55 ps, equal to sign-off's. Each check was seen to fail
-on a bad input. On pass4 the read-backs passed again: 171 signal pins, 6
-models, and a worst setup slack of 32.61 ps, equal to sign-off's. pass4 is
-not signed off (routing and electrical are open), so its views are for
-integration trials, not for tape-out.
+on a bad input. On pass5v, which is signed off, the read-backs passed: 171
+signal pins, 6 models, a worst setup slack of 14.67 ps against sign-off's
+14.68 ps, and port-path slacks equal to those of the reference-pin
+constraints. The port check was seen to fail on output delays resolved
+with the wrong arrival and on a file that kept a reference pin.
 
 What rests on estimated macro models
 ------------------------------------

@@ -312,7 +312,15 @@ does not give the macros a tree of their own. After the tree each entry
 gets a BUFx12 beside it, fed from the tree buffer whose arrival puts the
 macro pin about 50 ps before the mean register arrival, with the driver
 chosen a second time once the delay to the pin is known. On pass4 the
-macro pins came 20 to 59 ps before the mean at the slow corner.
+macro pins came 20 to 59 ps before the mean at the slow corner. The
+wrapper gates are ICGx3 (an ICGx1 gave its macro clock pin 321 ps of slew
+on pass4). That schedule is set on placement estimates at the slow corner;
+after routing, the spectrum buffer's write clock on pass5 came only 21 ps
+after the LVT flops that launch its write data at TT, and missed the 50 ps
+hold by up to 2.9 ps. The ECO on the routed database (make eco-vt) gives
+the registers that launch hold paths into macro pins with less than 8 ps
+their RVT twin, which has the same footprint, so no route changes; on
+pass5 it swapped 54 flops and closed hold with +2.1 ps to spare (pass5v).
 
 Floorplan
 ---------

@@ -329,3 +329,33 @@ Area is standard-cell area from the stage's own report.
      - 2
      - 11,212
      - pass4.rst, signoff_pass4_446c8aa.txt
+   * - pass5, make signoff
+     - 186f79d
+     - make signoff on a clean clone of f92cc83 at 12 threads: tail macros 0.54 um apart, wrapper gates ICGx3, scan_in port buffers; synthesis to detailed route (156 min, 0 markers at iteration 6); routed ECO stopped after 85 min (2,222 then 705 markers)
+     - +0.7 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 0
+     - 15,436 at synthesis
+     - pass5.rst
+   * - pass5n
+     - 186f79d
+     - pass5's routed database without the ECO, finish, signoff --record at f92cc83: hold misses at u_yb's write data
+     - +14.7
+     - 0
+     - -2.9 (TT)
+     - 
+     - 0
+     - 11,217
+     - pass5.rst, signoff_pass5n_f92cc83.txt
+   * - pass5v
+     - 186f79d
+     - pass5n with the threshold-voltage ECO (54 flops to RVT, 9f6c997), finish, signoff --record at 355e4bf: SIGNOFF PASS
+     - +14.7
+     - 0
+     - +2.1 (FF)
+     - 
+     - 0
+     - 11,217
+     - pass5.rst, signoff_pass5v_355e4bf.txt

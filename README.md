@@ -9,29 +9,43 @@ ASAP7 block at 1.0 GHz with nine SRAM macros, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![block after detailed routing, pass4](runs/cckd_routed_pass4.png)
+![block after detailed routing, pass5v](runs/cckd_routed_pass5.png)
 
-**Status: not signed off.** The recorded `signoff` run is pass4 (variant
-p4a): the RTL of 186f79d (the frozen RTL 1747ade with the macro clocks
-gated) through the flow of e0ac3bf, without the ECO, judged with
-`--record` at 446c8aa (runs/pass4.rst, excerpt
-runs/signoff_pass4_446c8aa.txt, figures in runs/signoff.csv). It gives
-SIGNOFF FAIL with 21 checks passed and two open:
+**Status: SIGNOFF PASS on pass5v** (all 28 checks that apply). pass5v is
+the routed database of `make signoff` on a clean clone of f92cc83 (RTL
+186f79d), with the threshold-voltage ECO of 9f6c997 (make eco-vt: 54 flops
+that launch hold paths into the spectrum buffer's write data moved from LVT
+to RVT, no route changed), finished by the ORFS stages and judged by
+`signoff run --record` at 355e4bf (runs/pass5.rst, excerpt
+runs/signoff_pass5v_355e4bf.txt, figures in runs/signoff.csv). The
+pending list is empty. Release 1.0: `signoff run signoff/cckd.toml
+--release -D variant=pass5v` on a clean clone of 98cab42 gave SIGNOFF PASS
+with 29 checks passed, the record within its bounds (excerpt
+runs/signoff_release_pass5v_98cab42.txt); the tag v1.0 marks the commit
+of this README.
 
-- routing: 2 router violations, M4 spacing of the lowest pins of the upper
-  tail macros to the macros they abut. The flow now stacks them 0.54 um
-  apart (1141bd0), which has not been routed yet.
-- electrical: one pin at 321 ps against 320 ps (the spectrum buffer's
-  write clock gate) and `scan_in[10]` without an input buffer.
+Open, with the reason (runs/pass5.rst):
 
-slack, clocks, ir, drc and lvs pass on pass4. `make signoff` has not yet
-run end to end from a clean checkout, and the ECO stage has not yet ended
-on a routed pass. Open items stand in `signoff/pending`.
+- `make signoff` has not run in one go. On pass5 it ran from a clean
+  checkout through the detailed route (0 markers); its routed ECO then
+  needed 41 minutes for the router's first pass over every tile and left
+  2,222 markers, 705 of them still there 44 minutes later, and was
+  stopped. The threshold-voltage ECO that closed hold was written after
+  that and run by hand on the same database. `make eco` now runs it in
+  place of the routed ECO (ECO_ROUTE=1 brings that back), but the
+  sequence make signoff now gives has not run end to end.
+- Idle power is 11.97% of full load: within the specification's 15%, over
+  our own budget of 10%.
+- Thin margins: hold +2.1 ps (FF, a scan data pin), register clock pin
+  slew 59.3 ps against 60 at TT, setup +14.7 ps (SS). The flow's own
+  two-corner view read hold 14.5 ps worse at scan data pins than sign-off,
+  one mode and corner at a time, did.
 
 ## Targets
 
-Figures are pass4's unless named otherwise: RTL 186f79d, flow e0ac3bf,
-`signoff --record` at 446c8aa and the own scripts on its routed database.
+Figures are pass5v's: routed by make signoff from a clean clone of f92cc83,
+ECO of 9f6c997, `signoff --record` at 355e4bf, the own scripts of 355e4bf
+on its routed database.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -43,32 +57,32 @@ Figures are pass4's unless named otherwise: RTL 186f79d, flow e0ac3bf,
 | decision to first corrected bin | 11 cycles | 9 | `make loop-latency` |
 | mutants, all modules and control | 26 of 30, 14 of 20 | 28, 19 | signoff mutants |
 | coverage, lines and branches | 90%, 90% | 99.70%, 99.15% | signoff coverage |
-| setup, every mode and corner | 0 ps | +32.6 ps (SS, func and mbist) | signoff slack |
-| hold, every mode and corner | 0 ps | +0.2 ps (FF, a scan data pin) | signoff slack |
-| port registers from the mean clock arrival | 50 ps | 24.1 ps (SS), 17.5 (TT), 16.1 (FF) | signoff clocks |
-| register clock pin slew, TT | 60 ps | 32.5 ps | signoff clocks |
-| mean clock arrival at the port registers (our plan: about 350 ps) | none given | 338 ps (SS), 261 (TT), 218 (FF) | signoff clocks |
-| slew | 320 ps | 321 ps at one pin | signoff electrical (open) |
-| router violations | 0 | 2 | signoff routing (open) |
+| setup, every mode and corner | 0 ps | +14.7 ps (SS, func and mbist) | signoff slack |
+| hold, every mode and corner | 0 ps | +2.1 ps (FF, func and shift) | signoff slack |
+| port registers from the mean clock arrival | 50 ps | 33.6 ps (SS), 19.7 (TT), 13.4 (FF) | signoff clocks |
+| register clock pin slew, TT | 60 ps | 59.3 ps | signoff clocks |
+| mean clock arrival (our plan: about 350 ps) | none given | 339 ps (SS), 262 (TT), 219 (FF) | signoff clocks |
+| slew | 320 ps | 264.5 ps (SS) | signoff electrical |
+| router violations | 0 | 0 | signoff routing |
 | DRC, LVS | clean | clean (85 of 425 windows) | signoff drc, lvs |
-| static IR drop per rail | 2.4% | 2.12% VDD, 1.83% VSS | signoff ir |
+| static IR drop per rail | 2.4% | 1.79% VDD, 1.50% VSS | signoff ir |
 | workload power, of it macros (estimate) | none given | 30.9 mW, 18.0 mW | signoff power |
 | equivalence, crossings, RTL against the final netlist | pass | pass | signoff equiv, crossings, rtl |
 | bench on the final netlist | pass | 24 of 24 | signoff gatesim |
 | flops behind clock gates | 92% | 97.85% | `make cg-share` |
-| SLVT share of cells | 28% | 12.18% | `make vt-share` |
-| utilisation of the notched core | 54% at synthesis | 55.77% routed | `make utilisation` |
+| SLVT share of cells | 28% | 12.14% | `make vt-share` |
+| utilisation of the notched core | 54% at synthesis | 55.78% routed | `make utilisation` |
 | scan shift through all 16 chains | pass | pass (12,520 flops) | `make scan-shift` |
 | control outputs known after a minimum reset | none unknown | none unknown | `make xcheck` |
 | MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist` |
-| idle and two-chain standard-cell power (idle budget 10%) | 15%, 60% of full load | 11.73%, 59.11% of 17.14 mW | `make power-ratios` |
-| hand-off views read back | pass | LEF 171 pins, 6 models, views' setup 32.61 ps against sign-off's 32.61 | `make views views-check` |
+| idle and two-chain standard-cell power (idle budget 10%) | 15%, 60% of full load | 11.97%, 59.24% of 17.21 mW | `make power-ratios` |
+| hand-off views read back | pass | LEF 171 pins, 6 models; views' setup 14.67 ps against sign-off's 14.68, port paths equal to the reference-pin constraints | `make views views-check` |
 
 The run history, with each pass's figures and what decided it, is in
 runs/ (runs.rst has the table).
 
-CI (`.ci/run` on a clean clone of c0abff0, empty HOME, 4 threads beside a
-detailed route at 12) passed in 13 minutes.
+CI (`.ci/run` on a clean clone of 98cab42, empty HOME, 4 threads beside
+the release run) passed in 20 minutes.
 
 ## Building
 
@@ -78,7 +92,7 @@ Test command: `make ci`
 |---|---|
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the ORFS stages at LANES = 7 in build/flow |
-| `make eco` | repair on the routed database with extracted parasitics, then its route in steps (`eco-run` on a copied database) |
+| `make eco` | the threshold-voltage ECO on the routed database (`eco-vt`); with ECO_ROUTE=1 first the repair with its route in steps (`eco-run`) |
 | `make signoff` | the flow to GDS with the ECO, the whole `signoff` run (SIGNOFF_ARGS, e.g. `--record`), and the own checks and views |
 | `make ci` | the function checks of `signoff`, the model's tests, and the flow through detailed placement with `signoff run --early` and the floorplan and scan checks |
 | `make scan-shift`, `xcheck`, `mbist-netlist` | gate-level simulations of the scan chains, the reset and MBIST |
@@ -86,10 +100,10 @@ Test command: `make ci`
 | `make views`, `views-check` | hand-off views of the final database and their read-backs |
 | `make selftest` | every own check on a faulty copy of the placed design, each of which must fail |
 
-pass4's stages took, on this machine: synthesis 2 minutes, floorplan and
-placement 6.5, the clock tree 5.4, global routing with repair 3.2, the
-detailed route 105 at 12 threads (converged to 2 markers in about 80),
-finishing 9, and the `signoff` run 26 at 6 threads.
+pass5's stages took, on this machine at 12 threads: synthesis 4.6
+minutes, floorplan and placement 11, the clock tree 11.4, global routing
+with repair 6.6, the detailed route 156 (0 markers at its sixth
+iteration), finishing 5 to 7, and the `signoff` run 31 at 8 threads.
 
 `build/` holds every generated file. The flow needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with
