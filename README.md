@@ -31,7 +31,7 @@ Open, with the reason (runs/pass5.rst):
   needed 41 minutes for the router's first pass over every tile and left
   2,222 markers, 705 of them still there 44 minutes later, and was
   stopped. The threshold-voltage ECO that closed hold was written after
-  that and run by hand on the same database. `make eco` now runs it in
+  that and run as separate commands on the same database. `make eco` now runs it in
   place of the routed ECO (ECO_ROUTE=1 brings that back), but the
   sequence make signoff now gives has not run end to end.
 - Idle power is 11.97% of full load: within the specification's 15%, over
