@@ -1,12 +1,12 @@
 cckd design review
 ==================
 
-Before design work began, the plan was reviewed by engineers who had no
-part in it and were given only the requirements and the plan. They worked
-concrete cases through it step by step (area and pins against the
+Before design work began, the plan was reviewed independently: the review
+had no part in the plan and was given only the requirements and the plan.
+It worked concrete cases through it step by step (area and pins against the
 floorplan, budgets across boundaries and corners, the clock and power plans
 and the design's hazards), recomputed its budgets and reported only
-faults that they could show with a failing case. R1 to R15 come from that
+faults that it could show with a failing case. R1 to R15 come from that
 review, and R16 to R19 from a second review of the fixed plan. Every finding
 held. The fixes are in the plan and the interface specification, and the
 RTL and the flow implement them.
