@@ -66,3 +66,18 @@ clock-tree:
 	$(ORFS) LOG_DIR=$(METRICS_DIR)/logs run RUN_SCRIPT=$(CURDIR)/scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
 	  CLOCK_TREE_ODB=$(RESULTS_DIR)/$(CLOCK_TREE_STAGE).odb CLOCK_TREE_SDC=$(RESULTS_DIR)/$(CLOCK_TREE_STAGE).sdc \
 	  CLOCK_TREE_SPEF=$(wildcard $(RESULTS_DIR)/$(CLOCK_TREE_STAGE).spef)
+
+# PORT BUDGETS
+# The scan inputs' hold and the reference arrival behind it, with the
+# constraints read in the order REFERENCE_ORDER (scripts/reference_pin.tcl)
+REFERENCE_ORDER ?= written
+REFERENCE_ODB   ?= 5_route.odb
+REFERENCE_SPEF  ?= $(RESULTS_DIR)/6_final.spef
+
+.PHONY: reference-pin
+reference-pin:
+	$(ORFS) LOG_DIR=$(METRICS_DIR)/logs run RUN_SCRIPT=$(CURDIR)/scripts/reference_pin.tcl \
+	  RUN_LOG_NAME_STEM=reference_pin_$(REFERENCE_ORDER) REFERENCE_ORDER=$(REFERENCE_ORDER) \
+	  REFERENCE_ODB=$(REFERENCE_ODB) REFERENCE_SDC=5_route.sdc REFERENCE_SPEF=$(REFERENCE_SPEF)
+	@grep "^REFERENCE" $(METRICS_DIR)/logs/reference_pin_$(REFERENCE_ORDER).log
+	@! grep -q "^REFERENCE FAIL" $(METRICS_DIR)/logs/reference_pin_$(REFERENCE_ORDER).log

@@ -9,9 +9,6 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-
 # Extraction reorders the wires in memory, and a detailed route in the same
 # run then reads them as broken (DRT-0206): the parasitics come from an
 # openroad run of their own (eco_extract.tcl). Nets that repair changes
@@ -21,6 +18,14 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read: they are read once the extracted
+# parasitics are there. Read before them, as in pass5's ECO, the reference
+# arrived 18 ps early at SS, and the scan inputs' hold read -14.47 ps
+# where it reads +3.90 ps when read after them (make reference-pin).
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 
 proc report_eco {label} {
   puts "ECO $label"
