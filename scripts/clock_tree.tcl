@@ -115,11 +115,40 @@ foreach clock $clocks {
 }
 
 # CLOCK PIN SLEW
+# The worst pin is given with its leaf net: the driver, its distance from
+# the pin and the count of loads
+proc clock_leaf {pin} {
+  if {$pin eq ""} {
+    return "no pin"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    return "no leaf net"
+  }
+  set loads 0
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    } else {
+      incr loads
+    }
+  }
+  if {$driver eq ""} {
+    return "leaf [$net getName] without a driver"
+  }
+  lassign [$iterm getAvgXY] found x y
+  lassign [$driver getAvgXY] found_driver driver_x driver_y
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [format "leaf %s: driver %s %.1f um away, %d loads" [$net getName] \
+            [[$driver getInst] getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}] $loads]
+}
 set slew_rows {}
 foreach corner $corners {
   set scene [list [sta::find_scene $corner]]
   set worst 0.0
   set worst_pin ""
+  set worst_object ""
   foreach pin [sta::all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
     foreach edge {rise fall} {
@@ -127,10 +156,11 @@ foreach corner $corners {
       if {$slew > $worst} {
         set worst $slew
         set worst_pin [sta::get_full_name $pin]
+        set worst_object $pin
       }
     }
   }
-  lappend slew_rows [format "%-8s %8.1f  %s" $corner $worst $worst_pin]
+  lappend slew_rows [format "%-8s %8.1f  %s  %s" $corner $worst $worst_pin [clock_leaf $worst_object]]
 }
 
 # CLOCK CELLS
