@@ -8,8 +8,9 @@ clock, time, test and power it. A figure that is not measured yet is shown
 as a bracketed mark naming the run that gives it. Every figure given names
 its run. pass5v is the layout these notes describe: pass5's routed
 database (make signoff on a clean clone of f92cc83) with the
-threshold-voltage ECO, signed off at 355e4bf. p4a is pass4 up to global
-routing.
+threshold-voltage ECO, signed off at 355e4bf. pass6, one `make signoff`
+on a clean clone of 7fc1290, gave the same final database byte for byte
+and the same sign-off figures. p4a is pass4 up to global routing.
 
 Outline and pins
 ----------------

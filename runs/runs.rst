@@ -359,3 +359,13 @@ Area is standard-cell area from the stage's own report.
      - 0
      - 11,217
      - pass5.rst, signoff_pass5v_355e4bf.txt
+   * - pass6, make signoff
+     - 186f79d
+     - make signoff in one go on a clean clone of 7fc1290 at 12 threads (3 h 58 min): detailed route 127 min to 0 markers, eco-vt (54 flops to RVT), finish, signoff --record (SIGNOFF PASS), every own check and the views passed; final database equal to pass5v's
+     - +14.7
+     - 0
+     - +2.1 (FF)
+     - 
+     - 0
+     - 11,217
+     - pass6.rst, signoff_pass6_7fc1290.txt, own_pass6_7fc1290.txt

@@ -9,43 +9,47 @@ ASAP7 block at 1.0 GHz with nine SRAM macros, built from hand-written
 SystemVerilog with OpenROAD-flow-scripts and the project's own hook
 scripts.
 
-![block after detailed routing, pass5v](runs/cckd_routed_pass5.png)
+![block after detailed routing, pass5v, whose layout pass6 equals](runs/cckd_routed_pass5.png)
 
-**Status: SIGNOFF PASS on pass5v** (all 28 checks that apply). pass5v is
-the routed database of `make signoff` on a clean clone of f92cc83 (RTL
-186f79d), with the threshold-voltage ECO of 9f6c997 (make eco-vt: 54 flops
-that launch hold paths into the spectrum buffer's write data moved from LVT
-to RVT, no route changed), finished by the ORFS stages and judged by
-`signoff run --record` at 355e4bf (runs/pass5.rst, excerpt
-runs/signoff_pass5v_355e4bf.txt, figures in runs/signoff.csv). The
+**Status: SIGNOFF PASS on pass6, from one `make signoff`.** pass6 is
+`make signoff VARIANT=pass6 NUM_CORES=12 SIGNOFF_ARGS=--record` on a clean
+clone of 7fc1290 (RTL 186f79d), run in one go with nothing resumed or run
+by hand: synthesis to GDS, the threshold-voltage ECO (make eco-vt: 54
+flops that launch hold paths into the spectrum buffer's write data moved
+from LVT to RVT, no route changed), the whole `signoff` run with
+`--record` (SIGNOFF PASS, all 28 checks that apply), then every own check
+and the views, all passed (runs/pass6.rst, excerpt
+runs/signoff_pass6_7fc1290.txt, figures in runs/signoff.csv). Its final
+database and netlist are byte for byte those of pass5v, which had been
+built from the same routed database by separate commands and signed off
+at 355e4bf (runs/pass5.rst), and the record came out unchanged. The
 pending list is empty. Release 1.0: `signoff run signoff/cckd.toml
 --release -D variant=pass5v` on a clean clone of 98cab42 gave SIGNOFF PASS
 with 29 checks passed, the record within its bounds (excerpt
-runs/signoff_release_pass5v_98cab42.txt); the tag v1.0 marks the commit
-of this README.
+runs/signoff_release_pass5v_98cab42.txt); the tag v1.0 marks 7fc1290.
 
-Open, with the reason (runs/pass5.rst):
+Open, with the reason (runs/pass6.rst):
 
-- `make signoff` has not run in one go. On pass5 it ran from a clean
-  checkout through the detailed route (0 markers); its routed ECO then
-  needed 41 minutes for the router's first pass over every tile and left
-  2,222 markers, 705 of them still there 44 minutes later, and was
-  stopped. The threshold-voltage ECO that closed hold was written after
-  that and run as separate commands on the same database. `make eco` now runs it in
-  place of the routed ECO (ECO_ROUTE=1 brings that back), but the
-  sequence make signoff now gives has not run end to end.
 - Idle power is 11.97% of full load: within the specification's 15%, over
-  our own budget of 10%.
+  our own budget of 10%. Three quarters of it (1.56 of 2.06 mW) is the
+  clock network that toggles while the gates hold their registers.
 - Thin margins: hold +2.1 ps (FF, a scan data pin), register clock pin
-  slew 59.3 ps against 60 at TT, setup +14.7 ps (SS). The flow's own
-  two-corner view read hold 14.5 ps worse at scan data pins than sign-off,
-  one mode and corner at a time, did.
+  slew 59.3 ps against 60 at TT (a register 31.3 um from its leaf
+  buffer), setup +14.7 ps (SS).
+- The port delays count from a register chosen when the constraints are
+  read. eco_vt_hold.tcl reads them before the routed parasitics, so its
+  printed view reads the scan inputs' hold 18 ps too low (its choice of
+  registers does not depend on it), and the SDC that the flow writes
+  reads them 10 ps too low against a reading after the parasitics.
+  eco.tcl, the routed ECO, reads them after the parasitics since 1205d31.
+- The routed ECO (ECO_ROUTE=1, off) left 2,222 markers on pass5 after a
+  28-cell change, and the cause is not found.
 
 ## Targets
 
-Figures are pass5v's: routed by make signoff from a clean clone of f92cc83,
-ECO of 9f6c997, `signoff --record` at 355e4bf, the own scripts of 355e4bf
-on its routed database.
+Figures are pass6's: `make signoff` in one go on a clean clone of 7fc1290,
+its `signoff --record` and the own scripts of that commit on its routed
+database. pass5v's figures, from the same database, are equal.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -100,10 +104,12 @@ Test command: `make ci`
 | `make views`, `views-check` | hand-off views of the final database and their read-backs |
 | `make selftest` | every own check on a faulty copy of the placed design, each of which must fail |
 
-pass5's stages took, on this machine at 12 threads: synthesis 4.6
-minutes, floorplan and placement 11, the clock tree 11.4, global routing
-with repair 6.6, the detailed route 156 (0 markers at its sixth
-iteration), finishing 5 to 7, and the `signoff` run 31 at 8 threads.
+pass6's `make signoff` took 3 h 58 min at 12 threads: synthesis 3.6
+minutes, floorplan and placement 9.3, the clock tree 8.3, global routing
+with repair 5.7, the detailed route 127 (0 markers at its sixth
+iteration), the threshold-voltage ECO 3, finishing 6, the `signoff` run
+19 at 8 threads, and the own checks and views 55. Its peak memory was
+30.9 GB, in the detailed route.
 
 `build/` holds every generated file. The flow needs OpenROAD,
 OpenROAD-flow-scripts (`$FLOW_HOME`) with its ASAP7 platform, Yosys with
