@@ -85,8 +85,8 @@ database. pass5v's figures, from the same database, are equal.
 The run history, with each pass's figures and what decided it, is in
 runs/ (runs.rst has the table).
 
-CI (`.ci/run` on a clean clone of 98cab42, empty HOME, 4 threads beside
-the release run) passed in 20 minutes.
+CI (`.ci/run` on a clean clone of df1ff86, empty HOME, 4 threads) passed
+in 24 minutes.
 
 ## Building
 
