@@ -179,7 +179,7 @@ early:
 # The flow to GDS, then the whole signoff run and the project's own checks
 # on the routed database. Every step runs, and the target fails afterwards
 # if any did.
-SIGNOFF_OWN_CHECKS = scan-shift xcheck mbist-netlist cg-share vt-share utilisation power-ratios loop-latency \
+SIGNOFF_OWN_CHECKS = scan-shift xcheck mbist-netlist cg-share vt-share utilisation power-ratios power-groups loop-latency \
                      clock-tree ci-checks selftest views views-check
 SIGNOFF_DIR        = build/signoff-$(VARIANT)
 # --record for the run whose figures the README gives

@@ -15,7 +15,7 @@ LOOP_LATENCY_MAX    = 11
 METRICS_RUN = $(ORFS) NUM_CORES=4 LOG_DIR=$(METRICS_DIR)/logs \
   METRICS_ODB=$(abspath $(METRICS_ODB)) run
 
-.PHONY: metrics cg-share vt-share utilisation power-ratios loop-latency clock-tree
+.PHONY: metrics cg-share vt-share utilisation power-ratios power-groups loop-latency clock-tree
 
 metrics: cg-share vt-share utilisation power-ratios loop-latency
 
@@ -46,6 +46,18 @@ power-ratios:
 	  POWER_DIR=$(POWER_DIR) POWER_SDC=$(POWER_SDC) POWER_PARASITICS=$(POWER_PARASITICS) \
 	  IDLE_RATIO_MAX=$(IDLE_RATIO_MAX) IDLE_RATIO_BUDGET=$(IDLE_RATIO_BUDGET) \
 	  TWO_CHAIN_RATIO_MAX=$(TWO_CHAIN_RATIO_MAX)
+
+# POWER BY GROUP
+# One run's power split by the cells' place in the clock network, from the activity that
+# power-ratios records (run that first). A check of the script is that the groups add up to
+# report_power's standard-cell total.
+POWER_GROUPS_RUN ?= idle
+power-groups:
+	$(METRICS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/power_groups.tcl RUN_LOG_NAME_STEM=power_groups_$(POWER_GROUPS_RUN) \
+	  POWER_DIR=$(POWER_DIR) POWER_SDC=$(POWER_SDC) POWER_PARASITICS=$(POWER_PARASITICS) \
+	  POWER_GROUPS_RUN=$(POWER_GROUPS_RUN) POWER_GROUPS_REPORT=$(POWER_DIR)/$(POWER_GROUPS_RUN).groups.txt \
+	  POWER_GROUPS_REGISTERS=$(POWER_DIR)/$(POWER_GROUPS_RUN).ungated.txt
+	@cat $(POWER_DIR)/$(POWER_GROUPS_RUN).groups.txt
 
 # DECISION LOOP
 LOOP_FILES ?= rtl/files.f
