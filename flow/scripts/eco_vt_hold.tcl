@@ -12,11 +12,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# The port delays count from the register nearest the mean clock arrival,
+# chosen when the constraints are read, so they are read after the
+# extracted parasitics, as in eco.tcl. Read before them (release 1.0),
+# the scan inputs' hold printed 18 ps worse at the slow corner.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 set hold_margin $::env(ECO_VT_HOLD_MARGIN_PS)
 set setup_margin $::env(ECO_VT_SETUP_MARGIN_PS)
 
