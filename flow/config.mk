@@ -113,6 +113,9 @@ export CLOCK_INFERRED_GATE ?= ICGx2_ASAP7_75t_L
 export CLOCK_BALANCE_QUANTILE ?= 0.75
 export CLOCK_DELAY_CELL    ?= BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_CELL_PS ?= 20
+# A gate's delay cells go below it where its enable keeps this much setup
+# slack at the slow corner; ahead of it they toggle while it is off.
+export CLOCK_BALANCE_BELOW_MARGIN_PS ?= 60
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl

@@ -10,9 +10,17 @@
 # only. The target is the CLOCK_BALANCE_QUANTILE of the group means at the
 # slow corner, weighted by their registers. From the root down, each node
 # is delayed by the target less the latest group mean below it, by a chain
-# of CLOCK_DELAY_CELL buffers at its clock input, so that an early group is
-# raised at the highest node that no later group shares. Each level is
-# measured again before the next.
+# of CLOCK_DELAY_CELL buffers, so that an early group is raised at the
+# highest node that no later group shares. Each level is measured again
+# before the next.
+#
+# A chain ahead of a clock gate toggles while the gate is off: in pass6's
+# idle run the gates near the root were off and their chains ran. The chain
+# of a gate therefore goes below it, between its output and its loads,
+# where the enable's setup slack at the slow corner leaves at least
+# CLOCK_BALANCE_BELOW_MARGIN_PS once the gate's clock arrives that much
+# earlier; otherwise it stays at the gate's clock input. A trunk buffer's
+# chain stays at its input.
 
 proc clock_balance_sequential {master} {
   return [expr {[string match DFF* $master] || [string match SDF* $master]}]
@@ -132,6 +140,23 @@ proc clock_balance_measure {root_net nodes_name means_name latest_name counts_na
   return $order
 }
 
+# Worst setup slack at a clock gate's enable, in seconds, or "" if untimed
+proc clock_balance_enable_slack {inst} {
+  set enable [$inst findITerm ENA]
+  if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+    return ""
+  }
+  set pin [sta::find_pin [$inst getName]/ENA]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set slack [sta::time_ui_sta [get_property $pin slack_max]]
+  if {abs($slack) > 1e-6} {
+    return ""
+  }
+  return $slack
+}
+
 proc clock_balance_depths {order children_name} {
   upvar 1 $children_name children
   set depths [dict create "" 0]
@@ -148,7 +173,10 @@ proc clock_balance {clock} {
   set root_net [[$block findBTerm $clock] getNet]
   set cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
   set cell_delay [expr {$::env(CLOCK_DELAY_CELL_PS) * 1e-12}]
+  set below_margin [expr {$::env(CLOCK_BALANCE_BELOW_MARGIN_PS) * 1e-12}]
   set inserted 0
+  set gates_below 0
+  set gates_above 0
 
   set order [clock_balance_measure $root_net children means latest counts]
   set weighted {}
@@ -190,6 +218,7 @@ proc clock_balance {clock} {
       set depths [clock_balance_depths $order children]
     }
     set level 0
+    set level_below 0
     dict for {name node_depth} $depths {
       if {$node_depth != $depth || $latest($name) eq ""} {
         continue
@@ -199,21 +228,53 @@ proc clock_balance {clock} {
         continue
       }
       set inst [$block findInst $name]
-      set input [clock_balance_input $inst]
-      set net [$input getNet]
       lassign [$inst getLocation] x y
-      for {set i 0} {$i < $cells} {incr i} {
-        incr inserted
-        set delay_name clock_delay_$clock\_$inserted
-        lassign [clock_buffer_insert $cell $delay_name $net ${delay_name}_net [list $input]] buffer net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+      set below 0
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set slack [clock_balance_enable_slack $inst]
+        if {$slack ne "" && $slack - $cells * $cell_delay >= $below_margin} {
+          set below 1
+        }
+      }
+      if {$below} {
+        # Each new cell takes the gate's loads, so the chain runs from the
+        # gate's output to them
+        set net [[$inst findITerm GCLK] getNet]
+        for {set i 0} {$i < $cells} {incr i} {
+          incr inserted
+          set delay_name clock_delay_$clock\_$inserted
+          set loads {}
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+              lappend loads $iterm
+            }
+          }
+          lassign [clock_buffer_insert $cell $delay_name $net ${delay_name}_net $loads] buffer
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+        }
+        incr level_below $cells
+        incr gates_below
+      } else {
+        set input [clock_balance_input $inst]
+        set net [$input getNet]
+        for {set i 0} {$i < $cells} {incr i} {
+          incr inserted
+          set delay_name clock_delay_$clock\_$inserted
+          lassign [clock_buffer_insert $cell $delay_name $net ${delay_name}_net [list $input]] buffer net
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          incr gates_above
+        }
       }
       incr level $cells
     }
-    puts "clock balance $clock: level $depth, $level delay cells"
+    puts "clock balance $clock: level $depth, $level delay cells, $level_below of them below their gate"
   }
   estimate_parasitics -placement
   clock_balance_measure $root_net children means latest counts
-  puts [format "clock balance %s: %d delay cells, latest group %.1f ps after" $clock $inserted [expr {$latest() * 1e12}]]
+  puts [format "clock balance %s: %d delay cells, latest group %.1f ps after; %d gates with their chain below,\
+                %d ahead" $clock $inserted [expr {$latest() * 1e12}] $gates_below $gates_above]
 }
