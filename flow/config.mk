@@ -121,6 +121,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_repair.tcl
 export CLOCK_LEAF_REACH_UM = 15
 export CLOCK_LEAF_SPAN_UM = 40
+# Tree buffers above every clock gate run in idle: each takes the smallest
+# of these that keeps the slew at its loads within the bound at the slow
+# corner (clock_idle.tcl)
+export CLOCK_IDLE_BUFFERS ?= BUFx4 BUFx6f BUFx8
+export CLOCK_IDLE_SLEW_PS ?= 40
 # Register clock pins above this slew at the slow corner after the tree get
 # a larger driver or a copy of it (clock_slew.tcl); sign-off's bound is 60 ps
 # at typical.

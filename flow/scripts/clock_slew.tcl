@@ -8,10 +8,10 @@
 #  - a tree buffer with registers more than half CLOCK_LEAF_SPAN_UM away
 #    gets a copy on the same parent net, placed among those registers;
 #  - a tree buffer whose registers are all near takes the next larger
-#    buffer.
+#    buffer (the idle tree's smaller buffers, clock_idle.tcl, among them).
 
 set ::clock_slew_gates {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set ::clock_slew_buffers {BUFx12 BUFx16f BUFx24}
+set ::clock_slew_buffers {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
 set ::clock_slew_copies 0
 
 # The next larger master in a list of stems, or "" at the end of it.

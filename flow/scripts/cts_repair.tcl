@@ -1,6 +1,9 @@
 # Tree buffers next to the registers they drive
 source [file join [file dirname [info script]] clock_buffer.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+# Smaller buffers where the tree runs in idle
+source [file join [file dirname [info script]] clock_idle.tcl]
+clock_idle_downsize clk
 
 # Gated branches to one arrival, clock pin slew, port registers within a
 # band of the mean clock arrival, and slew again where the port balance hung
