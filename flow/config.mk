@@ -129,14 +129,14 @@ export CLOCK_IDLE_SLEW_PS ?= 40
 # Register clock pins above this slew at the slow corner after the tree get
 # a larger driver or a copy of it (clock_slew.tcl); sign-off's bound is 60 ps
 # at typical.
-export CLOCK_PIN_SLEW_PS = 50
+export CLOCK_PIN_SLEW_PS = 45
 export MACRO_CLOCK_EARLY_PS = 50
 export MACRO_CLOCK_PS_PER_UM = 0.5
 export MACRO_CLOCK_REACH_UM = 60
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_BUFFER_PS = 40
 # The wrappers' macro clock gates, without their threshold voltage suffix
-export MACRO_CLOCK_GATE = ICGx3
+export MACRO_CLOCK_GATE = ICGx5
 # Port registers are brought within PORT_CLOCK_BAND_PS of the mean clock
 # arrival at the slow corner (port_clock.tcl); sign-off's bound is 5% of the
 # period. Early ones get BUFx2 on their clock pin, late ones move up a level.

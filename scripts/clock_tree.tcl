@@ -163,6 +163,39 @@ foreach corner $corners {
   lappend slew_rows [format "%-8s %8.1f  %s  %s" $corner $worst $worst_pin [clock_leaf $worst_object]]
 }
 
+# Macro clock pins: the specification bounds register clock pins only, and
+# the macros' are reported beside them
+set macro_rows {}
+foreach corner $corners {
+  set scene [list [sta::find_scene $corner]]
+  set worst 0.0
+  set worst_pin ""
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set vertex [lindex [$pin vertices] 0]
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge $scene max 0 3]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [sta::get_full_name $pin]
+        }
+      }
+    }
+  }
+  if {$worst_pin eq ""} {
+    puts "clock-tree: FAIL no macro clock pin found"
+    exit 1
+  }
+  lappend macro_rows [format "%-8s %8.1f  %s" $corner $worst $worst_pin]
+}
+
 # CLOCK CELLS
 # Buffers on clock nets by kind: the delay cells of the balance and of the
 # tree builder, and the rest of the tree
@@ -206,6 +239,10 @@ foreach row $rows {
 }
 puts "Worst register clock pin slew (ps)"
 foreach row $slew_rows {
+  puts $row
+}
+puts "Worst macro clock pin slew (ps)"
+foreach row $macro_rows {
   puts $row
 }
 puts "Clock cells: $tree tree buffers, $delay delay cells ($slvt of both SLVT), $gates clock gates"

@@ -11,7 +11,7 @@
 #    buffer (the idle tree's smaller buffers, clock_idle.tcl, among them).
 
 set ::clock_slew_gates {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-set ::clock_slew_buffers {BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
+set ::clock_slew_buffers {BUFx2 BUFx4 BUFx6f BUFx8 BUFx12 BUFx16f BUFx24}
 set ::clock_slew_copies 0
 
 # The next larger master in a list of stems, or "" at the end of it.
