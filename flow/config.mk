@@ -169,6 +169,15 @@ export ECO_HOLD_MARGIN = 0
 # view; pass5 missed hold there by 2.9 ps where the fast corner read 2.2.
 export ECO_VT_HOLD_MARGIN_PS = 8
 export ECO_VT_SETUP_MARGIN_PS = 10
+# Leakage recovery in the same stage (vt_recover.tcl): cells off the clock
+# network whose setup slack at their outputs is at least each step in turn
+# move up a threshold voltage, and go back where a path falls below the
+# margin; outputs slower than the slew bound are left alone. No steps are
+# set, so it does nothing: its first round on the tree of b4 had not ended
+# after 25 minutes, reading the slack at 3 ms a cell.
+export VT_RECOVER_STEPS_PS  ?=
+export VT_RECOVER_MARGIN_PS ?= 15
+export VT_RECOVER_SLEW_PS   ?= 200
 # Rounds of delay cells for hold on the global routes (hold_insert.tcl)
 export HOLD_INSERT_ROUNDS = 6
 # Slew is repaired to 80% of the limit: routing adds to the placement estimate

@@ -113,6 +113,10 @@ foreach item $swapped {
   }
 }
 puts "ECO VT swapped [expr {[llength $swapped] - $reverted}], put back $reverted"
+
+# Leakage: cells with setup slack to spare move up a threshold voltage
+source [file join [file dirname [info script]] vt_recover.tcl]
+vt_recover
 eco_vt_report after
 orfs_write_db $::env(ECO_OUTPUT)
 puts "ECO VT DONE"
