@@ -143,57 +143,46 @@ proc clock_leaf {pin} {
   return [format "leaf %s: driver %s %.1f um away, %d loads" [$net getName] \
             [[$driver getInst] getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}] $loads]
 }
-set slew_rows {}
-foreach corner $corners {
+# The worst slew over the given clock pins at a corner: {slew pin}
+proc clock_worst_slew {pins corner} {
   set scene [list [sta::find_scene $corner]]
   set worst 0.0
   set worst_pin ""
-  set worst_object ""
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin $pins {
     set vertex [lindex [$pin vertices] 0]
     foreach edge {rise fall} {
       set slew [$vertex slew_scenes_string $edge $scene max 0 3]
       if {$slew > $worst} {
         set worst $slew
-        set worst_pin [sta::get_full_name $pin]
-        set worst_object $pin
+        set worst_pin $pin
       }
     }
   }
-  lappend slew_rows [format "%-8s %8.1f  %s  %s" $corner $worst $worst_pin [clock_leaf $worst_object]]
+  return [list $worst $worst_pin]
 }
 
-# Macro clock pins: the specification bounds register clock pins only, and
-# the macros' are reported beside them
+# Register clock pins, which the specification bounds, apart from the macro
+# clock pins, which are reported beside them
+set register_pins {}
+set macro_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+if {[llength $register_pins] == 0 || [llength $macro_pins] == 0} {
+  puts "clock-tree: FAIL [llength $register_pins] register and [llength $macro_pins] macro clock pins found"
+  exit 1
+}
+set slew_rows {}
 set macro_rows {}
 foreach corner $corners {
-  set scene [list [sta::find_scene $corner]]
-  set worst 0.0
-  set worst_pin ""
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      set vertex [lindex [$pin vertices] 0]
-      foreach edge {rise fall} {
-        set slew [$vertex slew_scenes_string $edge $scene max 0 3]
-        if {$slew > $worst} {
-          set worst $slew
-          set worst_pin [sta::get_full_name $pin]
-        }
-      }
-    }
-  }
-  if {$worst_pin eq ""} {
-    puts "clock-tree: FAIL no macro clock pin found"
-    exit 1
-  }
-  lappend macro_rows [format "%-8s %8.1f  %s" $corner $worst $worst_pin]
+  lassign [clock_worst_slew $register_pins $corner] worst pin
+  lappend slew_rows [format "%-8s %8.1f  %s  %s" $corner $worst [sta::get_full_name $pin] [clock_leaf $pin]]
+  lassign [clock_worst_slew $macro_pins $corner] worst pin
+  lappend macro_rows [format "%-8s %8.1f  %s" $corner $worst [sta::get_full_name $pin]]
 }
 
 # CLOCK CELLS

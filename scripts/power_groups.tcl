@@ -9,19 +9,8 @@
 # clock scripts give (clock_trunk.tcl, clock_balance.tcl, port_clock.tcl, macro_clock.tcl), and
 # is marked gated when a clock gate stands between it and its port. A register is gated when its
 # clock pin is. Cells off the clock network are the logic. A net's switching power is its driver's.
-foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $file
-}
-read_db $::env(METRICS_ODB)
-read_sdc $::env(POWER_SDC)
-if {$::env(POWER_PARASITICS) eq "placement"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-} else {
-  read_spef $::env(POWER_PARASITICS)
-  set parasitics "from [file tail $::env(POWER_PARASITICS)]"
-}
+source [file join [file dirname [info script]] power_load.tcl]
+set parasitics $::power_parasitics
 set run $::env(POWER_GROUPS_RUN)
 set saif $::env(POWER_DIR)/$run.saif
 if {![file exists $saif]} {

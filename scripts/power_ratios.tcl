@@ -1,8 +1,5 @@
-foreach file [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $file
-}
-read_db $::env(METRICS_ODB)
-read_sdc $::env(POWER_SDC)
+source [file join [file dirname [info script]] power_load.tcl]
+set parasitics $::power_parasitics
 set failures 0
 
 # CLOCK
@@ -12,16 +9,6 @@ set period [get_property [get_clocks clk] period]
 if {abs($period - 1000.0) > 0.5} {
   puts "power-ratios: clk period is $period ps in $::env(POWER_SDC), the runs use 1000 ps"
   incr failures
-}
-
-# PARASITICS
-if {$::env(POWER_PARASITICS) eq "placement"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-} else {
-  read_spef $::env(POWER_PARASITICS)
-  set parasitics "from [file tail $::env(POWER_PARASITICS)]"
 }
 
 # POWER OF EACH RUN
