@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route route-resume eco eco-run eco-vt final ci-flow clean place-reports \
+.PHONY: synth floorplan place cts route route-resume eco eco-run eco-vt final ci-flow clean place-reports routed-reports \
         ci-checks synth-counts outline bumps early signoff
 
 # STAGES
@@ -151,6 +151,14 @@ place-reports:
 	IMAGE_ODB=$(RESULTS_DIR)/3_5_place_dp.odb IMAGE_FILE=$(CURDIR)/runs/cckd_placed.png \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -gui \
 	  $(CURDIR)/flow/scripts/save_image.tcl
+
+# The same timing report on the routed database, with its extracted
+# parasitics (slow corner, func mode): worst paths and the decision loop
+routed-reports:
+	$(ORFS) run STAGE_ODB=6_final TIMING_MODE=func TIMING_SDC="$(SDC_func)" \
+	  TIMING_SPEF=$(RESULTS_DIR)/6_final.spef RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_6_final_func
+	@sed -n '/DECISION LOOP/,$$p' $(REPORTS_DIR)/timing_6_final_func.rpt | grep -E "^ *-?[0-9.]+ +\S+ *$$|slack|DECISION" | head -n 20
 
 # CI
 # The flow through placement, then the constraint and supply checks and the

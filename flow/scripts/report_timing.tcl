@@ -1,6 +1,7 @@
 source $::env(PLATFORM_TCL)
 
 # Only the slow corner is loaded, so every figure below is at SS.
+# Used for placement (place-reports) and for the routed database (routed-reports).
 foreach file $::env(SLOW_LIB_FILES) {
   read_liberty $file
 }
@@ -8,8 +9,13 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB).odb
 foreach file $::env(TIMING_SDC) {
   read_sdc $file
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Extracted parasitics where TIMING_SPEF names them, else the placement estimate
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set stage $::env(STAGE_ODB)
 set mode $::env(TIMING_MODE)
