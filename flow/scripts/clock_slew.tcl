@@ -34,15 +34,33 @@ proc clock_slew_repair {} {
   for {set round 1} {$round <= 3} {incr round} {
     set nets [dict create]
     set worst 0
+    set distant 0
     foreach pin [sta::all_registers -clock_pins] {
       set slew [get_property $pin slew_max]
       set worst [expr {max($worst, $slew)}]
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
       if {$slew > $limit} {
-        set net [[sta::sta_to_db_pin $pin] getNet]
         dict set nets [$net getName] $net
+        continue
+      }
+      # The placement estimate reads a lone far register's edge too fast:
+      # on pass7 one 28.7 um from its leaf buffer read under 45 ps at SS
+      # and 67.9 ps at TT after routing. A buffer's registers farther than
+      # half the leaf span are mended whatever their slew.
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr distant
       }
     }
-    puts [format "clock slew round %d: worst %.1f ps, %d nets over %s ps" $round $worst [dict size $nets] $limit]
+    puts [format "clock slew round %d: worst %.1f ps, %d nets over %s ps or with a register over %.1f um away (%d)" \
+            $round $worst [dict size $nets] $limit [expr {$reach / double($dbu)}] $distant]
     if {[dict size $nets] == 0} {
       break
     }

@@ -102,10 +102,18 @@ while {[llength $frontier]} {
       if {$out_net == "NULL"} {
         continue
       }
+      lappend next $out_net
+      # A delay cell or a buffer made small for idle power cannot drive a
+      # macro's buffer across the die: on pass7 a BUFx2 delay cell ahead of
+      # a u_in chain gate took five of them, and that gate's port registers
+      # came 76 ps late at SS
+      if {[string match clock_delay_* [$inst getName]]
+          || ![regexp {^BUFx(12|16|24)} [[$inst getMaster] getName]]} {
+        continue
+      }
       set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
       lassign [$inst getLocation] x y
       lappend candidates [list $out_net $arrival $x $y]
-      lappend next $out_net
     }
   }
   set frontier $next
