@@ -169,6 +169,10 @@ export ECO_HOLD_MARGIN = 0
 # view; pass5 missed hold there by 2.9 ps where the fast corner read 2.2.
 export ECO_VT_HOLD_MARGIN_PS = 8
 export ECO_VT_SETUP_MARGIN_PS = 10
+# Then cells on setup paths below the first figure take a faster twin,
+# and cells on hold paths below the second a slower one (eco_vt_fix.tcl)
+export ECO_VT_SETUP_FIX_PS ?= 5
+export ECO_VT_HOLD_FIX_PS  ?= 4
 # Leakage recovery in the same stage (vt_recover.tcl): cells off the clock
 # network whose setup slack at their outputs is at least each step in turn
 # move up a threshold voltage, and go back where a path falls below the

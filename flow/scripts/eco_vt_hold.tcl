@@ -114,6 +114,10 @@ foreach item $swapped {
 }
 puts "ECO VT swapped [expr {[llength $swapped] - $reverted}], put back $reverted"
 
+# The last setup and hold misses, by threshold voltage
+source [file join [file dirname [info script]] eco_vt_fix.tcl]
+eco_vt_fix
+
 # Leakage: cells with setup slack to spare move up a threshold voltage
 source [file join [file dirname [info script]] vt_recover.tcl]
 vt_recover
