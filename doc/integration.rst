@@ -55,9 +55,12 @@ is to scale in x (4 um a character) but not in y.
                scan_en, scan 0 to 7       M5, x 116.0 to 121.4
                M5, x 3.2 to 46.1
 
-The positions below are the pin centres in the placed database of p4a, in
-um from the die's lower-left corner. Every pin is centred on a routing
-track of its layer.
+The positions below are the pin centres in um from the die's lower-left
+corner, as `scripts/lef_pins.py` reads them from the abstract LEF of
+pass7's final database (write_abstract_lef of 6_final.odb). They equal
+those of p4a's placed database and of every routed pass since, since the
+pins are placed by script from the floorplan. Every pin is centred on a
+routing track of its layer.
 
 ======================  ==============================================  =====  =====  ==================  ===============
 edge                    ports                                           count  layer  position (um)       faces

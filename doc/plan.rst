@@ -5,7 +5,7 @@ cckd implementation plan
 correlator lanes. The interface specification fixes what is seen at the
 ports and registers, and this plan fixes how we build it. A figure that is
 not measured yet is shown as a bracketed mark naming the run that gives
-it, for example [routed run].
+it, for example [routed run]. No such mark is left.
 
 Data flow
 ---------
@@ -189,7 +189,11 @@ clock-to-output, the shift and a ripple subtract before the corrected-bin
 register (run record "Placed timing and the decision loop"). With the
 shift moved behind the subtract, the next placement at 7 lanes came within
 4.2 ps in both 1 ns modes with ideal clocks. These figures rest on the
-macros' typical-only models and are estimates [routed run].
+macros' typical-only models and are estimates. Routed, with extracted
+parasitics at SS, the loop met setup on pass6 (release 1.0), whose
+worst path lies elsewhere (+14.7 ps). On pass7, a 1.1 candidate, it was
+the worst path, from `u_ctl.symbol_shift` to `u_isi.difference_q`, at
+-0.22 ps before the ECO.
 
 Cycle budgets
 -------------
@@ -300,8 +304,16 @@ SLVT BUFx12 trees on M5 wires below each trunk gate and below the
 register-enable gates, without padding one branch to another. The branches
 are then brought to one arrival with BUFx2 delay cells, to the arrival
 below which three quarters of the register groups lie, and port registers
-are moved to within 25 ps of the mean. On pass4 (variant p4a) the port
-registers' mean arrival at the slow corner is 348 ps, against 655 ps with
+are moved to within 25 ps of the mean. From pass7 on a gate's delay
+cells stand below it, between its output and its loads, wherever its
+enable keeps 60 ps of setup slack once its clock comes that much earlier;
+ahead of the gate they toggled while it was off, 28% of idle power in
+1.0 (run record "Idle power: where it goes and what was changed"). The
+tree buffers above every gate, which run in idle, take the smallest of
+BUFx4, BUFx6f and BUFx8 that keeps 40 ps at their loads (slow corner),
+and the slew repair brings register clock pins within 45 ps at the slow
+corner after the tree. On pass4 (variant p4a) the port registers' mean
+arrival at the slow corner is 348 ps, against 655 ps with
 the builder's own tree on pass3, where every gated net had an H-tree of
 its own and every branch was padded to the latest one.
 
@@ -313,8 +325,9 @@ gets a BUFx12 beside it, fed from the tree buffer whose arrival puts the
 macro pin about 50 ps before the mean register arrival, with the driver
 chosen a second time once the delay to the pin is known. On pass4 the
 macro pins came 20 to 59 ps before the mean at the slow corner. The
-wrapper gates are ICGx3 (an ICGx1 gave its macro clock pin 321 ps of slew
-on pass4). That schedule is set on placement estimates at the slow corner;
+wrapper gates are ICGx5 from pass7 on (an ICGx1 gave its macro clock
+pin 321 ps of slew on pass4, and the ICGx3 of 1.0 61.8 ps at TT on
+pass5v). That schedule is set on placement estimates at the slow corner;
 after routing, the spectrum buffer's write clock on pass5 came only 21 ps
 after the LVT flops that launch its write data at TT, and missed the 50 ps
 hold by up to 2.9 ps. The ECO on the routed database (make eco-vt) gives
@@ -418,7 +431,9 @@ The specification allows a static drop of 3% per rail at 1.25 times full
 load, so the workload may drop 2.4%, 16.8 mV at the typical corner's
 0.70 V. The macros have no power views, and we count 1.5 mW for each 256x64
 and 1.0 mW for the 64x64, 13 mW at full load. The cells' full-load power
-and the drop are [workload run, routed].
+at TT with extracted parasitics (`make power-ratios`) is 17.207 mW on
+pass6 and 16.551 mW on pass7, and sign-off read a static drop of 1.79%
+on VDD and 1.50% on VSS on pass6 (1.82% and 1.50% on pass7).
 
 Vt and power
 ------------
@@ -427,11 +442,16 @@ Vt and power
   and repair may use SLVT for at most 28% of cells. After clock-tree
   synthesis of the route trial 4.3% of the cells are SLVT, 22.7% LVT and
   73.0% RVT, and after global routing of the base run 5.48% are SLVT. The
-  SLVT share on the final netlist is [final netlist].
-- Idle (clock running, no frame) leaves the root tree to the block gates,
-  the ungated flops, the ring and leakage. We budget it at 10% of full-load
-  standard-cell power against the specification's 15%, because the
-  two-chain target needs it.
+  SLVT share on the final netlist is 12.14% on pass6 and 12.16% on
+  pass7.
+- Idle (clock running, no frame) leaves running the port and trunk
+  buffers, the tree above the gates, the gates' clock pins, the ungated
+  flops, the ring and leakage. In 1.0 the balance's delay cells ahead of
+  the gates ran too, 28% of its idle power, and the tree above the gates
+  was all BUFx12 (run record "Idle power: where it goes and what was
+  changed"). We budget idle at 10% of full-load standard-cell power
+  against the specification's 15%, because the two-chain target needs
+  it.
 - Two-chain power is `f + 0.52 (1 - f)` of full load, where `f` is the
   share that does not scale with the chains. The 60% target holds for `f`
   up to 16.7%. We hold `f` to 16%, idle plus 6% of per-frame fixed work
@@ -440,6 +460,6 @@ Vt and power
 ==================  =======  ======  ==================================
 ratio               limit    budget  measured, standard cells only
 ==================  =======  ======  ==================================
-idle / full load    15%      10%     [power-ratio script, routed]
-two-chain / full    60%      59.7%   [power-ratio script, routed]
+idle / full load    15%      10%     11.97% pass6, 8.74% pass7
+two-chain / full    60%      59.7%   59.24% pass6, 57.75% pass7
 ==================  =======  ======  ==================================

@@ -369,3 +369,83 @@ Area is standard-cell area from the stage's own report.
      - 0
      - 11,217
      - pass6.rst, signoff_pass6_7fc1290.txt, own_pass6_7fc1290.txt
+   * - pass6 tree, rebuilt
+     - 186f79d
+     - make cts VARIANT=pass6 on d7cb64a (7fc1290's flow to the tree), tree at 8 threads: 590 balance delay cells as pass6; idle 1.897 of 16.774 mW (11.31%) with placement parasitics
+     - +2.2 (tree)
+     - 0
+     - +10.0 (tree)
+     - 
+     - 
+     - 
+     - idle_power.rst
+   * - b1, clock tree
+     - 186f79d
+     - pass6's placement; a gate's delay cells below it where its enable has 60 ps; idle 1.515 of 16.343 mW (9.27%)
+     - +0.6 (tree)
+     - 0
+     - +10.0 (tree)
+     - 
+     - 
+     - 
+     - idle_power.rst
+   * - b2, clock tree
+     - 186f79d
+     - b1 and smaller buffers above the gates; idle 1.292 of 16.113 mW (8.02%)
+     - +0.3 (tree)
+     - 0
+     - +10.0 (tree)
+     - 
+     - 
+     - 
+     - idle_power.rst
+   * - b3, clock tree
+     - 186f79d
+     - b2 with an LVT tree and trunk; idle 1.171 of 15.566 mW (7.52%); dropped for setup
+     - -29.7 (tree)
+     - -44.6
+     - +10.0 (tree)
+     - 
+     - 
+     - 
+     - idle_power.rst
+   * - b4, global route
+     - 186f79d
+     - b2, macro gates ICGx5, register slew bound 45 ps; idle 1.294 of 16.116 mW (8.03%) at the tree; 626,762 um of global routes
+     - -0.4
+     - 
+     - +10.0
+     - 0
+     - 
+     - 
+     - idle_power.rst
+   * - b5, global route
+     - 186f79d
+     - b4 with leaves cut at 30 um; register clock pin 56.2 ps (TT, global routes) against 46.8 on b4; dropped
+     - +0.1
+     - 
+     - +10.0
+     - 0
+     - 
+     - 
+     - idle_power.rst
+   * - pass7, make signoff
+     - 186f79d
+     - make signoff in one go on a clean clone of 2e253ea at 12 threads (b4's flow): detailed route 110 min to 0 markers, eco-vt (3 flops to RVT), finish, signoff --record: SIGNOFF FAIL on port skew (75.8 ps SS), clock pin slew (67.9 ps TT), setup and hold; idle 8.74%, two-chain 57.75% routed
+     - -0.2
+     - -0.2
+     - -1.0 (FF)
+     - 0
+     - 0
+     - 11,206
+     - pass7.rst, signoff_pass7_2e253ea.txt
+   * - b6, global route
+     - 186f79d
+     - pass7's placement; macro clocks on BUFx12 and larger only, copies for registers over 20 um from their leaf buffer: port registers -21.7 to +31.0 ps of the mean (SS), register clock pin 27.9 ps (TT)
+     - +2.1
+     - 
+     - +10.0
+     - 0
+     - 
+     - 
+     - pass7.rst

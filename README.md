@@ -28,22 +28,41 @@ pending list is empty. Release 1.0: `signoff run signoff/cckd.toml
 with 29 checks passed, the record within its bounds (excerpt
 runs/signoff_release_pass5v_98cab42.txt); the tag v1.0 marks 7fc1290.
 
-Open, with the reason (runs/pass6.rst):
+Release 1.1, which brings idle power within the plan's 10% budget, is not
+signed off yet (doc/releases.rst). Its candidate pass7, `make signoff
+VARIANT=pass7 NUM_CORES=12 SIGNOFF_ARGS=--record` in one go on a clean
+clone of 2e253ea, routed clean and measured idle at 8.74% and two-chain at
+57.75% of 16.55 mW on its final netlist, but sign-off failed
+(runs/pass7.rst, excerpt runs/signoff_pass7_2e253ea.txt). The head's
+flow, with the fixes below, has not been run to sign-off; 1.0 is rebuilt
+from 7fc1290.
 
-- Idle power is 11.97% of full load: within the specification's 15%, over
-  our own budget of 10%. Three quarters of it (1.56 of 2.06 mW) is the
-  clock network that toggles while the gates hold their registers.
-- Thin margins: hold +2.1 ps (FF, a scan data pin), register clock pin
-  slew 59.3 ps against 60 at TT (a register 31.3 um from its leaf
-  buffer), setup +14.7 ps (SS).
-- The port delays count from a register chosen when the constraints are
-  read. eco_vt_hold.tcl reads them before the routed parasitics, so its
-  printed view reads the scan inputs' hold 18 ps too low (its choice of
-  registers does not depend on it), and the SDC that the flow writes
-  reads them 10 ps too low against a reading after the parasitics.
-  eco.tcl, the routed ECO, reads them after the parasitics since 1205d31.
+Open, with the reason:
+
+- pass7 failed sign-off on port skew (75.8 ps at SS against 50: five
+  macro clock buffers hung on a BUFx2 delay cell), register clock pin slew
+  (67.9 ps at TT: a register 28.7 um from its leaf buffer), setup
+  (-0.22 ps, SS) and hold (-1.03 ps, FF). The fixes (7dba397, de5569d)
+  were checked at global route on b6 (port registers within 31.0 ps of
+  the mean at SS, register clock pin 27.9 ps at TT) and on a copy of
+  pass7's routed database (setup +13.20 ps, hold +4.20 ps in the ECO's
+  view), not yet in a release run. The 1.1 release run, `--release` and
+  four further DRC draws are still to do.
+- 1.0's margins are thin: hold +2.1 ps (FF, a scan data pin) and register
+  clock pin slew 59.3 ps against 60 at TT.
+- The SDC that the flow writes reads the scan inputs' hold 10 ps lower
+  than a reading after the extracted parasitics, because the port delays
+  count from a register chosen when the constraints are read. Both ECO
+  scripts read them after the parasitics (eco_vt_hold.tcl since 33850f5).
+- Leakage recovery by threshold voltage (vt_recover.tcl) is off: its
+  first round took over 25 minutes on the tree alone. Leakage stays at
+  0.31 mW, 21% of pass7's idle power.
+- 257 `clk` registers stay ungated because synthesis cannot gate a
+  register with no enable or whose reset overrides its enable; gating
+  the control ones needs an RTL change (runs/idle_power.rst).
 - The routed ECO (ECO_ROUTE=1, off) left 2,222 markers on pass5 after a
-  28-cell change, and the cause is not found.
+  28-cell change; no closure since has needed cells after routing, and
+  the cause is not found.
 
 ## Targets
 
@@ -79,7 +98,7 @@ database. pass5v's figures, from the same database, are equal.
 | scan shift through all 16 chains | pass | pass (12,520 flops) | `make scan-shift` |
 | control outputs known after a minimum reset | none unknown | none unknown | `make xcheck` |
 | MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist` |
-| idle and two-chain standard-cell power (idle budget 10%) | 15%, 60% of full load | 11.97%, 59.24% of 17.21 mW | `make power-ratios` |
+| idle and two-chain standard-cell power (idle budget 10%) | 15%, 60% of full load | 11.97%, 59.24% of 17.21 mW (pass7, not signed off: 8.74%, 57.75% of 16.55 mW) | `make power-ratios` |
 | hand-off views read back | pass | LEF 171 pins, 6 models; views' setup 14.67 ps against sign-off's 14.68, port paths equal to the reference-pin constraints | `make views views-check` |
 
 The run history, with each pass's figures and what decided it, is in
@@ -100,7 +119,8 @@ Test command: `make ci`
 | `make signoff` | the flow to GDS with the ECO, the whole `signoff` run (SIGNOFF_ARGS, e.g. `--record`), and the own checks and views |
 | `make ci` | the function checks of `signoff`, the model's tests, and the flow through detailed placement with `signoff run --early` and the floorplan and scan checks |
 | `make scan-shift`, `xcheck`, `mbist-netlist` | gate-level simulations of the scan chains, the reset and MBIST |
-| `make cg-share`, `vt-share`, `utilisation`, `power-ratios`, `loop-latency`, `clock-tree` | the project's own measurements |
+| `make cg-share`, `vt-share`, `utilisation`, `power-ratios`, `power-groups`, `loop-latency`, `clock-tree` | the project's own measurements |
+| `make routed-reports` | the slow corner's worst paths and the decision loop on the routed database |
 | `make views`, `views-check` | hand-off views of the final database and their read-backs |
 | `make selftest` | every own check on a faulty copy of the placed design, each of which must fail |
 
