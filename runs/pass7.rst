@@ -83,5 +83,10 @@ Fixes, after the run
   worst setup +13.20 ps and hold +4.20 ps in the ECO's view. It was not
   carried through finishing or sign-off.
 
-The tree with the first two fixes (b6, from pass7's placement) is in the
-run table. A release run of 1.1 with them has not been made.
+The tree with the first two fixes (b6, from pass7's placement) met setup
+with +2.11 ps and hold with +10.01 ps at global route, with no overflow,
+its port registers -21.7 to +31.0 ps from the mean at SS and its worst
+register clock pin at 27.9 ps at TT (`make clock-tree`, global routes).
+Its idle power at the tree is 8.46% of 16.225 mW (two-chain 57.63%),
+against b4's 8.03%. A release run of 1.1 with these fixes has not been
+made.

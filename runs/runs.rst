@@ -441,7 +441,7 @@ Area is standard-cell area from the stage's own report.
      - pass7.rst, signoff_pass7_2e253ea.txt
    * - b6, global route
      - 186f79d
-     - pass7's placement; macro clocks on BUFx12 and larger only, copies for registers over 20 um from their leaf buffer: port registers -21.7 to +31.0 ps of the mean (SS), register clock pin 27.9 ps (TT)
+     - pass7's placement; macro clocks on BUFx12 and larger only, copies for registers over 20 um from their leaf buffer: port registers -21.7 to +31.0 ps of the mean (SS), register clock pin 27.9 ps (TT); idle 1.372 of 16.225 mW (8.46%) at the tree
      - +2.1
      - 
      - +10.0

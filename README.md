@@ -104,8 +104,9 @@ database. pass5v's figures, from the same database, are equal.
 The run history, with each pass's figures and what decided it, is in
 runs/ (runs.rst has the table).
 
-CI (`.ci/run` on a clean clone of df1ff86, empty HOME, 4 threads) passed
-in 24 minutes.
+CI (`.ci/run` on a clean clone of 60878d3, empty HOME, 6 threads) passed
+in 17 minutes, and on 2e253ea, the commit pass7 was built from, in 21
+minutes at 3 threads.
 
 ## Building
 
