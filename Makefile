@@ -81,9 +81,14 @@ ECO_REROUTE_PINS ?=
 ECO_FOUND_PINS = $(RESULTS_DIR)/5_4_eco_found_pins.txt
 
 # ECO_ROUTE = 1 runs the ECO with its detailed route (eco-run) ahead of the
-# threshold-voltage ECO (eco-vt). It is off: on pass5 the route's first pass
-# over every tile took 41 minutes and left 2,222 markers, and a step over
-# the marked tiles had taken 705 of them away after 44 minutes more.
+# threshold-voltage ECO (eco-vt). It is off. The router's own check
+# (drt::check_drc) reads markers on routes that it wrote with none, once
+# they are read back from the database (43 in a 60 um square of pass8's
+# 5_2_route.odb: spacing, end-of-line and width shapes of 8 to 18 nm on
+# single nets). Its pass over every tile starts from such markers, which
+# is the likely cause of what it left: on pass8 with 12 cells added 2,219
+# markers after 36 minutes, on pass5 with 28 cells 2,222 after 41. Hold misses after routing are mended
+# without a route in eco-vt instead (eco_hold_resize.tcl).
 ECO_ROUTE ?= 0
 
 eco: route

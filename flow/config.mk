@@ -173,12 +173,22 @@ export ECO_VT_SETUP_MARGIN_PS = 10
 # and cells on hold paths below the second a slower one (eco_vt_fix.tcl)
 export ECO_VT_SETUP_FIX_PS ?= 5
 export ECO_VT_HOLD_FIX_PS  ?= 4
+# Then buffers on hold paths still below that figure take a slower master
+# no wider than their own whose pins lie under the same vias
+# (eco_hold_resize.tcl), the slowest first; the halo is the metal-1
+# spacing in nm within which the new master's metal-1 must equal the old.
+export ECO_HOLD_RESIZE_CELLS ?= HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                                HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+export ECO_HOLD_RESIZE_HALO  ?= 18
+export ECO_HOLD_RESIZE_DRC_UM ?= 3
 # Leakage recovery in the same stage (vt_recover.tcl): cells off the clock
 # network whose setup slack at their outputs is at least each step in turn
 # move up a threshold voltage, and go back where a path falls below the
 # margin; outputs slower than the slew bound are left alone. No steps are
-# set, so it does nothing: its first round on the tree of b4 had not ended
-# after 25 minutes, reading the slack at 3 ms a cell.
+# set, so it does nothing: it has not been through a release run. Its
+# first round on the tree of b4 (setup -27 ps) had not ended after 25
+# minutes; on a copy of pass7's final database, steps 100 50 25 took 139 s
+# and moved 7,780 cells up, and idle fell from 8.74% to 8.29% of full load.
 export VT_RECOVER_STEPS_PS  ?=
 export VT_RECOVER_MARGIN_PS ?= 15
 export VT_RECOVER_SLEW_PS   ?= 200

@@ -15,6 +15,15 @@ set_case_analysis 0 [get_ports test_mode]
 
 source $constraints/cckd_ports.sdc
 
+# HOLD MARGIN ON THE CORE SCAN INPUTS (flow only)
+# A chain's head is a port register, which may be clocked up to 50 ps after
+# the mean. pass8's head of chain 8 came 49 ps after the reference register
+# at FF once routed, and missed hold by 9.1 ps from scan_in[8], where the
+# flow's view at global route had read at least +10 ps. The flow therefore
+# repairs these paths as if their data came 20 ps earlier; sign-off's
+# modes keep the budget of the ports' constraints.
+set_input_delay {*}$core -min -20 $core_scan_inputs
+
 # SCAN ENABLE
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 400 [get_ports scan_en]

@@ -118,6 +118,11 @@ puts "ECO VT swapped [expr {[llength $swapped] - $reverted}], put back $reverted
 source [file join [file dirname [info script]] eco_vt_fix.tcl]
 eco_vt_fix
 
+# Hold misses left where every buffer is RVT already: slower buffers that
+# fit under the same vias
+source [file join [file dirname [info script]] eco_hold_resize.tcl]
+eco_hold_resize
+
 # Leakage: cells with setup slack to spare move up a threshold voltage
 source [file join [file dirname [info script]] vt_recover.tcl]
 vt_recover

@@ -90,8 +90,13 @@ proc vt_recover_revert {swapped_name margin} {
     set found [dict create]
     foreach path_end $ends {
       foreach pin [[$path_end path] pins] {
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        if {$inst ne "NULL" && [dict exists $swapped [$inst getName]]} {
+        # A port on the path has no instance
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $swapped [$inst getName]]} {
           dict set found [$inst getName] $inst
         }
       }
