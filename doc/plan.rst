@@ -334,6 +334,13 @@ hold by up to 2.9 ps. The ECO on the routed database (make eco-vt) gives
 the registers that launch hold paths into macro pins with less than 8 ps
 their RVT twin, which has the same footprint, so no route changes; on
 pass5 it swapped 54 flops and closed hold with +2.1 ps to spare (pass5v).
+pass8 missed hold by 9.1 ps at FF from scan_in[8] to the head of chain 8,
+a port register clocked 49 ps after the reference register, through
+buffers that were RVT already. From 8eb21b7 the stage also gives a
+buffer on a hold path a slower master no wider than its own where the
+router's vias land on it as before (eco_hold_resize.tcl), and the flow's
+constraints give the core scan inputs 20 ps more hold to repair before
+routing.
 
 Floorplan
 ---------
@@ -442,8 +449,8 @@ Vt and power
   and repair may use SLVT for at most 28% of cells. After clock-tree
   synthesis of the route trial 4.3% of the cells are SLVT, 22.7% LVT and
   73.0% RVT, and after global routing of the base run 5.48% are SLVT. The
-  SLVT share on the final netlist is 12.14% on pass6 and 12.16% on
-  pass7.
+  SLVT share on the final netlist is 12.14% on pass6, 12.16% on pass7
+  and 12.32% on pass8.
 - Idle (clock running, no frame) leaves running the port and trunk
   buffers, the tree above the gates, the gates' clock pins, the ungated
   flops, the ring and leakage. In 1.0 the balance's delay cells ahead of
@@ -457,9 +464,9 @@ Vt and power
   up to 16.7%. We hold `f` to 16%, idle plus 6% of per-frame fixed work
   (sequencer, energies, argmax, tail load), which gives 59.7%.
 
-==================  =======  ======  ==================================
+==================  =======  ======  ============================================
 ratio               limit    budget  measured, standard cells only
-==================  =======  ======  ==================================
-idle / full load    15%      10%     11.97% pass6, 8.74% pass7
-two-chain / full    60%      59.7%   59.24% pass6, 57.75% pass7
-==================  =======  ======  ==================================
+==================  =======  ======  ============================================
+idle / full load    15%      10%     11.97% pass6, 8.74% pass7, 9.15% pass8
+two-chain / full    60%      59.7%   59.24% pass6, 57.75% pass7, 57.94% pass8
+==================  =======  ======  ============================================

@@ -39,22 +39,28 @@ checkout once that has run.
 1.1
 ---
 
-Not released yet. The candidate, pass7 (`make signoff` in one go on a
-clean clone of 2e253ea), failed sign-off (runs/pass7.rst,
-runs/signoff_pass7_2e253ea.txt), so it carries no tag.
+Not released yet. Two candidates, each `make signoff` in one go on a
+clean clone, failed sign-off, so neither carries a tag.
 
+- pass7 at 2e253ea (runs/pass7.rst, runs/signoff_pass7_2e253ea.txt)
+  failed on port skew (75.8 ps at SS), register clock pin slew (67.9 ps
+  at TT), setup (-0.22 ps, SS) and hold (-1.03 ps, FF).
+- pass8 at f672253 (runs/pass8.rst, runs/signoff_pass8_f672253.txt),
+  with pass7's fixes, failed on one hold endpoint alone: -9.10 ps at FF
+  (-4.76 at SS, -5.87 at TT) from scan_in[8] to the head of scan chain 8.
+  Every other check of sign-off and every own check passed.
 - What 1.1 brings: the balance's delay cells below the clock gates and
   smaller buffers above them, for idle power; ICGx5 macro clock gates and
-  a 45 ps register slew bound; eco_vt_hold.tcl reading its constraints
-  after the extracted parasitics (runs/idle_power.rst).
-- pass7's routed figures: standard-cell power 16.551 mW at full load,
-  idle 8.74%, two-chain 57.75% (`make power-ratios`); workload power
-  30.33 mW; IR drop 1.82% VDD, 1.50% VSS; DRC, LVS and routing clean.
-- pass7 failed on port skew (75.8 ps at SS), register clock pin slew
-  (67.9 ps at TT), setup (-0.22 ps, SS) and hold (-1.03 ps, FF). The
-  fixes are in 7dba397 (macro clocks on large tree buffers, far
-  registers on leaf copies) and de5569d (setup and hold by threshold
-  voltage in the eco-vt stage). They were checked at global route (b6)
-  and on a copy of pass7's routed database, not in a release run.
-- Open: the release run of 1.1 (`make signoff --record` in one go, then
-  `--release`, four further DRC draws, tag v1.1).
+  a 45 ps register slew bound; macro clocks on large tree buffers only
+  and leaf copies for far registers; setup and hold by threshold voltage
+  and buffers resized under their own vias in the eco-vt stage;
+  eco_vt_hold.tcl reading its constraints after the extracted
+  parasitics; 20 ps more hold repair on the core scan inputs in the
+  flow's constraints (runs/idle_power.rst, runs/pass8.rst).
+- pass8's routed figures: standard-cell power 16.658 mW at full load,
+  idle 9.15%, two-chain 57.94% (`make power-ratios`); workload power
+  30.43 mW; IR drop 1.82% VDD, 1.50% VSS; setup +12.83 ps (SS); port
+  registers within 28.6 ps of the mean (SS); register clock pin slew
+  35.2 ps (TT); DRC, LVS and routing clean.
+- Open: a release run of the head's flow (8eb21b7 or later) to SIGNOFF
+  PASS, then `--release`, four further DRC draws and the tag v1.1.

@@ -1,5 +1,5 @@
 Fourth pass (pass4, variant p4a): gated macro clocks, south floorplan, gate trunk
-================================================================================
+=================================================================================
 
 pass4 is the RTL of commit 186f79d (the frozen RTL with the macro clocks
 gated in their wrappers) through the flow of commit e0ac3bf, run stage by

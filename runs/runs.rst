@@ -449,3 +449,43 @@ Area is standard-cell area from the stage's own report.
      - 
      - 
      - pass7.rst
+   * - p7vt, leakage recovery
+     - 186f79d
+     - vt_recover.tcl (steps 100, 50, 25 ps) on a copy of pass7's final database with its extracted parasitics: 7,780 cells one threshold voltage up in 139 s, worst setup -0.22 to +0.89 ps in the ECO's view; make power-ratios: idle 1.348 of 16.248 mW (8.29%, pass7 8.74%), two-chain 57.65%; not taken through sign-off
+     - +0.9 (ECO view)
+     - 
+     - -1.1 (ECO view)
+     - 
+     - 
+     - 
+     - idle_power.rst
+   * - pass8, make signoff
+     - 186f79d
+     - make signoff in one go on a clean clone of f672253 at 12 threads (b6's flow): detailed route 93 min to 0 markers, eco-vt, finish, signoff --record: SIGNOFF FAIL on hold alone (-9.10 ps FF, scan_in[8] to the head of chain 8); every own check passed; idle 9.15%, two-chain 57.94% of 16.658 mW routed
+     - +12.8
+     - 0
+     - -9.1 (FF)
+     - 0
+     - 0
+     - 11,231
+     - pass8.rst, signoff_pass8_f672253.txt, power_groups_pass8.txt
+   * - pass8e, ECO with route
+     - 186f79d
+     - make eco-run on pass8's routed database: 8 hold and 4 repair buffers (hold +0.74 ps in the ECO's view); the route's pass over every tile left 2,219 markers after 36 min and was stopped
+     - +12.8 (ECO view)
+     - 
+     - +0.7 (ECO view)
+     - 
+     - 2,219
+     - 
+     - pass8.rst
+   * - pass8r, eco-vt with resize
+     - 186f79d
+     - make eco-vt on pass8's routed database with eco_hold_resize.tcl as in 8eb21b7: scan_in_8_buffer BUFx4 to BUFx2 under the same vias (router check 0 markers before and after); the endpoint from -11.09 to -9.13 ps in the ECO's view
+     - +12.8 (ECO view)
+     - 
+     - -9.1 (ECO view)
+     - 
+     - 
+     - 
+     - pass8.rst

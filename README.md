@@ -29,40 +29,47 @@ with 29 checks passed, the record within its bounds (excerpt
 runs/signoff_release_pass5v_98cab42.txt); the tag v1.0 marks 7fc1290.
 
 Release 1.1, which brings idle power within the plan's 10% budget, is not
-signed off yet (doc/releases.rst). Its candidate pass7, `make signoff
-VARIANT=pass7 NUM_CORES=12 SIGNOFF_ARGS=--record` in one go on a clean
-clone of 2e253ea, routed clean and measured idle at 8.74% and two-chain at
-57.75% of 16.55 mW on its final netlist, but sign-off failed
-(runs/pass7.rst, excerpt runs/signoff_pass7_2e253ea.txt). The head's
-flow, with the fixes below, has not been run to sign-off; 1.0 is rebuilt
-from 7fc1290.
+signed off yet (doc/releases.rst). Its second candidate pass8, `make
+signoff VARIANT=pass8 NUM_CORES=12 SIGNOFF_ARGS=--record` in one go on a
+clean clone of f672253, routed clean, measured idle at 9.15% and two-chain
+at 57.94% of 16.66 mW on its final netlist and passed every own check,
+but sign-off failed on one hold endpoint (runs/pass8.rst, excerpt
+runs/signoff_pass8_f672253.txt). The head's flow (8eb21b7), with the
+fixes below, has not been run to sign-off; 1.0 is rebuilt from 7fc1290.
 
 Open, with the reason:
 
-- pass7 failed sign-off on port skew (75.8 ps at SS against 50: five
-  macro clock buffers hung on a BUFx2 delay cell), register clock pin slew
-  (67.9 ps at TT: a register 28.7 um from its leaf buffer), setup
-  (-0.22 ps, SS) and hold (-1.03 ps, FF). The fixes (7dba397, de5569d)
-  were checked at global route on b6 (port registers within 31.0 ps of
-  the mean at SS, register clock pin 27.9 ps at TT) and on a copy of
-  pass7's routed database (setup +13.20 ps, hold +4.20 ps in the ECO's
-  view), not yet in a release run. The 1.1 release run, `--release` and
-  four further DRC draws are still to do.
+- pass8 missed hold by 9.10 ps at FF (4.76 at SS, 5.87 at TT) from
+  scan_in[8] to u_isi.g_chain[2].slice[83], the head of scan chain 8, a
+  port register clocked 49 ps after the reference register at FF. Its two
+  buffers and the register were already RVT, so eco-vt could not mend
+  it. Since 8eb21b7 the flow repairs the core scan inputs' hold with 20 ps
+  more margin before routing, and eco-vt resizes buffers under their own
+  vias (on pass8's database, -11.09 to -9.13 ps in the ECO's view).
+  Neither has been through a release run. The 1.1 release run, `--release` and four
+  further DRC draws are still to do.
+- The routed ECO with cells (ECO_ROUTE=1) is off. On pass8 it left 2,219
+  markers after 36 minutes of its first pass, as on pass5 (2,222). The
+  likely cause: the router's own check finds markers on its own routes
+  once they are read back from the database (43 in a 60 um square of
+  pass8's routed database, which it had finished with none), and its pass
+  over every tile starts from them. It is not mended.
 - 1.0's margins are thin: hold +2.1 ps (FF, a scan data pin) and register
   clock pin slew 59.3 ps against 60 at TT.
 - The SDC that the flow writes reads the scan inputs' hold 10 ps lower
   than a reading after the extracted parasitics, because the port delays
   count from a register chosen when the constraints are read. Both ECO
   scripts read them after the parasitics (eco_vt_hold.tcl since 33850f5).
-- Leakage recovery by threshold voltage (vt_recover.tcl) is off: its
-  first round took over 25 minutes on the tree alone. Leakage stays at
-  0.31 mW, 21% of pass7's idle power.
+- Leakage recovery by threshold voltage (vt_recover.tcl) is off, since it
+  has not been through a sign-off run. On a copy of pass7's final
+  database it took 139 s and idle from 8.74% to 8.29% of full load
+  (runs/idle_power.rst). Leakage is 0.32 mW, 21% of pass8's idle power.
 - 257 `clk` registers stay ungated because synthesis cannot gate a
   register with no enable or whose reset overrides its enable; gating
   the control ones needs an RTL change (runs/idle_power.rst).
-- The routed ECO (ECO_ROUTE=1, off) left 2,222 markers on pass5 after a
-  28-cell change; no closure since has needed cells after routing, and
-  the cause is not found.
+- Two duplicate code pairs remain: clock_idle.tcl's walk of the tree
+  against clock_balance.tcl's, and scan_stitch.tcl against the floorplan
+  check.
 
 ## Targets
 
@@ -98,7 +105,7 @@ database. pass5v's figures, from the same database, are equal.
 | scan shift through all 16 chains | pass | pass (12,520 flops) | `make scan-shift` |
 | control outputs known after a minimum reset | none unknown | none unknown | `make xcheck` |
 | MBIST on the netlist, with an injected fault | pass, fault found | pass, fault found | `make mbist-netlist` |
-| idle and two-chain standard-cell power (idle budget 10%) | 15%, 60% of full load | 11.97%, 59.24% of 17.21 mW (pass7, not signed off: 8.74%, 57.75% of 16.55 mW) | `make power-ratios` |
+| idle and two-chain standard-cell power (idle budget 10%) | 15%, 60% of full load | 11.97%, 59.24% of 17.21 mW (pass8, not signed off: 9.15%, 57.94% of 16.66 mW) | `make power-ratios` |
 | hand-off views read back | pass | LEF 171 pins, 6 models; views' setup 14.67 ps against sign-off's 14.68, port paths equal to the reference-pin constraints | `make views views-check` |
 
 The run history, with each pass's figures and what decided it, is in
@@ -116,7 +123,7 @@ Test command: `make ci`
 |---|---|
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the ORFS stages at LANES = 7 in build/flow |
-| `make eco` | the threshold-voltage ECO on the routed database (`eco-vt`); with ECO_ROUTE=1 first the repair with its route in steps (`eco-run`) |
+| `make eco` | the ECO on the routed database without a new route (`eco-vt`: threshold-voltage swaps and buffers resized under their own vias); with ECO_ROUTE=1 first the repair with its route in steps (`eco-run`, off) |
 | `make signoff` | the flow to GDS with the ECO, the whole `signoff` run (SIGNOFF_ARGS, e.g. `--record`), and the own checks and views |
 | `make ci` | the function checks of `signoff`, the model's tests, and the flow through detailed placement with `signoff run --early` and the floorplan and scan checks |
 | `make scan-shift`, `xcheck`, `mbist-netlist` | gate-level simulations of the scan chains, the reset and MBIST |
