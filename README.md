@@ -111,9 +111,8 @@ database. pass5v's figures, from the same database, are equal.
 The run history, with each pass's figures and what decided it, is in
 runs/ (runs.rst has the table).
 
-CI (`.ci/run` on a clean clone of 60878d3, empty HOME, 6 threads) passed
-in 17 minutes, and on 2e253ea, the commit pass7 was built from, in 21
-minutes at 3 threads.
+CI (`.ci/run` on a clean clone of 648f306, empty HOME, 3 threads) passed
+in 13 minutes; 648f306's flow is 8eb21b7's.
 
 ## Building
 
