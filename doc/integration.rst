@@ -6,11 +6,12 @@ Its ports and registers are given in the interface specification and its
 implementation in the plan. These notes cover what the chip needs to place,
 clock, time, test and power it. A figure that is not measured yet is shown
 as a bracketed mark naming the run that gives it. Every figure given names
-its run. pass5v is the layout these notes describe: pass5's routed
-database (make signoff on a clean clone of f92cc83) with the
-threshold-voltage ECO, signed off at 355e4bf. pass6, one `make signoff`
-on a clean clone of 7fc1290, gave the same final database byte for byte
-and the same sign-off figures. p4a is pass4 up to global routing.
+its run. pass9 is the layout these notes describe: release 1.1, one
+`make signoff` on a clean clone of 8eb21b7, signed off. Release 1.0's
+layout was pass5v (pass5's routed database with the threshold-voltage
+ECO, signed off at 355e4bf), which pass6 (one `make signoff` on a clean
+clone of 7fc1290) equalled byte for byte; its figures are kept below
+where they are compared. p4a is pass4 up to global routing.
 
 Outline and pins
 ----------------
@@ -57,8 +58,9 @@ is to scale in x (4 um a character) but not in y.
 
 The positions below are the pin centres in um from the die's lower-left
 corner, as `scripts/lef_pins.py` reads them from the abstract LEF of
-pass7's final database (write_abstract_lef of 6_final.odb). They equal
-those of p4a's placed database and of every routed pass since, since the
+pass9's final database (`make views`, write_abstract_lef of
+6_final.odb). They equal those of p4a's placed database and of every
+routed pass since, since the
 pins are placed by script from the floorplan. Every pin is centred on a
 routing track of its layer.
 
@@ -117,30 +119,36 @@ clock       func     shift    mbist    relation
 The clock tree of `clk` starts from the RTL clock gates (block, chain and
 lane gates), which stand as a trunk at the centre of the registers with no
 buffers between them and the pin. SLVT buffer trees hang below each trunk
-gate, and delay cells bring the branches to one arrival. The nine macro
-clocks are gated in their wrappers, and their pins are fed about 50 ps
-before the mean (20 to 59 ps at SS on p4a). The arrivals below were
-measured by `make clock-tree` on pass5v's routed database with its
-extracted parasitics (6_final.spef) at each corner. Sign-off on pass5v put
-the mean `clk` arrival at 339 ps (SS), 262 ps (TT) and 219 ps (FF), and
-`ring_clk` at 183, 140 and 116 ps.
+gate, and delay cells bring the branches to one arrival; from 1.1 they
+stand below a gate, where they stop with it, wherever its enable has the
+slack, and the buffers above every gate are the smallest that keep 40 ps
+at their loads. The nine macro clocks are gated in their wrappers by
+ICGx5 gates fed from BUFx12 or larger tree buffers, about 50 ps before
+the mean (20 to 59 ps at SS on p4a). The arrivals below were measured by
+`make clock-tree` on pass9's routed database with its extracted
+parasitics (6_final.spef) at each corner. Sign-off on pass9 put the mean
+`clk` arrival at 349 ps (SS), 269 ps (TT) and 225 ps (FF), and
+`ring_clk` at 183, 140 and 116 ps (pass5v, 1.0: 339, 262 and 219 ps for
+`clk`).
 
 ==========  ======  =========  ======  ======  ======  =========================
 clock       corner  registers  mean    min     max     port registers, from the
                                                        mean (count)
 ==========  ======  =========  ======  ======  ======  =========================
-`clk`       SS      12,391     339.0   310.6   408.6   -18.2 to +33.6 (228)
-`clk`       TT      12,391     261.6   241.6   300.5   -12.3 to +19.7 (228)
-`clk`       FF      12,391     218.8   202.1   253.9   -13.4 to +12.1 (228)
-`ring_clk`  SS      137        183.0   175.3   194.3   -7.7 to +11.3 (33)
-`ring_clk`  TT      137        140.2   133.3   147.0   -6.7 to +6.8 (33)
-`ring_clk`  FF      137        116.0   109.1   120.1   -6.7 to +4.2 (33)
+`clk`       SS      12,391     348.6   317.5   402.9   -21.8 to +20.8 (228)
+`clk`       TT      12,391     268.7   238.2   319.6   -23.7 to +19.1 (228)
+`clk`       FF      12,391     225.4   192.5   275.0   -26.5 to +19.7 (228)
+`ring_clk`  SS      137        183.2   175.2   190.9   -8.0 to +7.6 (33)
+`ring_clk`  TT      137        140.3   133.3   144.7   -6.9 to +4.4 (33)
+`ring_clk`  FF      137        116.1   109.1   120.4   -6.9 to +4.1 (33)
 ==========  ======  =========  ======  ======  ======  =========================
 
 Times are in ps from the clock pin; the registers include the nine macro
-clock pins. The worst clock pin slew the same run reads is 61.8 ps at TT,
-at the clock pin of `u_cw0.u_ram` (a macro); sign-off's bound of 60 ps is on
-the register clock pins, whose worst it read at 59.3 ps on pass5n. pass3, routed with the tree builder's
+clock pins. The worst register clock pin slew the same run reads is
+33.1 ps at TT (`u_cof.notch_data[40]`; 38.1 ps at SS), and the worst
+macro clock pin 42.2 ps at TT (`u_cw0.u_ram`; 59.5 ps at SS). Sign-off's
+bound of 60 ps at TT is on the register clock pins. On pass5v (1.0) the
+two were 59.3 and 61.8 ps at TT. pass3, routed with the tree builder's
 own tree, had a mean `clk` arrival of 655 ps at SS, 487 ps at TT and 392 ps
 at FF, with 22 port registers more than 50 ps from the mean at SS.
 
@@ -315,13 +323,16 @@ M8, M9   1.6 um straps, M8 horizontal and M9 vertical, in VDD and VSS
   second set of M5 straps and fewer M8 and M9 pairs. pass4, with the macro
   clocks gated and the present grid, dropped 2.12% on VDD and 1.83% on
   VSS. pass5v drops 1.79% on VDD (12.5 mV, at a cell beside the codeword
-  macros, 176.7, 45.1 um) and 1.50% on VSS (10.5 mV, at `u_cw3`).
-- The workload power of pass5v is 30.9 mW at TT, 18.0 mW of it in the
-  macros (an estimate from their Liberty tables). The specification counts
+  macros, 176.7, 45.1 um) and 1.50% on VSS (10.5 mV, at `u_cw3`); pass9
+  drops 1.81% on VDD (12.7 mV, at a register of lane 0, 175.6, 45.1 um)
+  and 1.50% on VSS (10.5 mV, at `u_cw3`).
+- The workload power of pass9 is 30.4 mW at TT (pass5v: 30.9 mW), 18.0 mW
+  of it in the macros (an estimate from their Liberty tables). The specification counts
   the macros at 13 mW as an estimate (1.5 mW each 256x64, 1.0 mW the
   64x64).
-- The idle and two-chain ratios of the standard cells on pass5v are 11.97%
-  and 59.24% of 17.21 mW (pass4: 11.73% and 59.11% of 17.14 mW).
+- The idle and two-chain ratios of the standard cells on pass9 (1.1) are
+  9.16% and 57.94% of 16.645 mW (pass5v, 1.0: 11.97% and 59.24% of
+  17.21 mW).
 
 Hand-off views
 --------------
@@ -374,11 +385,14 @@ hold slack from the inputs and to the outputs within 1 ps of those that
 the reference pins gave when the SDC was written. On pass3 the LEF had 171
 signal pins for 171 ports, each model 173 pins, and the worst setup slack
 read back was -33.55 ps, equal to sign-off's. Each check was seen to fail
-on a bad input. On pass5v, which is signed off, the read-backs passed: 171
-signal pins, 6 models, a worst setup slack of 14.67 ps against sign-off's
-14.68 ps, and port-path slacks equal to those of the reference-pin
-constraints. The port check was seen to fail on output delays resolved
-with the wrong arrival and on a file that kept a reference pin.
+on a bad input. On pass5v (1.0) the read-backs passed: 171 signal pins,
+6 models, a worst setup slack of 14.67 ps against sign-off's 14.68 ps,
+and port-path slacks equal to those of the reference-pin constraints. On
+pass9 (1.1) they passed with 171 signal pins, 6 models, a worst setup
+slack of 14.04 ps, equal to sign-off's, and port-path slacks within
+0.001 ps of the reference-pin constraints. The port check was seen to
+fail on output delays resolved with the wrong arrival and on a file that
+kept a reference pin.
 
 What rests on estimated macro models
 ------------------------------------

@@ -193,7 +193,8 @@ macros' typical-only models and are estimates. Routed, with extracted
 parasitics at SS, the loop met setup on pass6 (release 1.0), whose
 worst path lies elsewhere (+14.7 ps). On pass7, a 1.1 candidate, it was
 the worst path, from `u_ctl.symbol_shift` to `u_isi.difference_q`, at
--0.22 ps before the ECO.
+-0.22 ps before the ECO. On pass9 (release 1.1) it is the worst setup
+path, from `u_ts0`'s read data to `u_isi.difference_q[15]`, at +14.04 ps.
 
 Cycle budgets
 -------------
@@ -340,7 +341,8 @@ buffers that were RVT already. From 8eb21b7 the stage also gives a
 buffer on a hold path a slower master no wider than its own where the
 router's vias land on it as before (eco_hold_resize.tcl), and the flow's
 constraints give the core scan inputs 20 ps more hold to repair before
-routing.
+routing. With both, pass9 (release 1.1) met hold with +4.62 ps at FF; its
+ECO gave the scan_in[8] port buffer an HB1xp67 under the same vias.
 
 Floorplan
 ---------
@@ -439,8 +441,9 @@ load, so the workload may drop 2.4%, 16.8 mV at the typical corner's
 0.70 V. The macros have no power views, and we count 1.5 mW for each 256x64
 and 1.0 mW for the 64x64, 13 mW at full load. The cells' full-load power
 at TT with extracted parasitics (`make power-ratios`) is 17.207 mW on
-pass6 and 16.551 mW on pass7, and sign-off read a static drop of 1.79%
-on VDD and 1.50% on VSS on pass6 (1.82% and 1.50% on pass7).
+pass6 (1.0) and 16.645 mW on pass9 (1.1), and sign-off read a static
+drop of 1.79% on VDD and 1.50% on VSS on pass6 (1.81% and 1.50% on
+pass9).
 
 Vt and power
 ------------
@@ -449,8 +452,8 @@ Vt and power
   and repair may use SLVT for at most 28% of cells. After clock-tree
   synthesis of the route trial 4.3% of the cells are SLVT, 22.7% LVT and
   73.0% RVT, and after global routing of the base run 5.48% are SLVT. The
-  SLVT share on the final netlist is 12.14% on pass6, 12.16% on pass7
-  and 12.32% on pass8.
+  SLVT share on the final netlist is 12.14% on pass6 (1.0) and 12.31%
+  on pass9 (1.1).
 - Idle (clock running, no frame) leaves running the port and trunk
   buffers, the tree above the gates, the gates' clock pins, the ungated
   flops, the ring and leakage. In 1.0 the balance's delay cells ahead of
@@ -467,6 +470,6 @@ Vt and power
 ==================  =======  ======  ============================================
 ratio               limit    budget  measured, standard cells only
 ==================  =======  ======  ============================================
-idle / full load    15%      10%     11.97% pass6, 8.74% pass7, 9.15% pass8
-two-chain / full    60%      59.7%   59.24% pass6, 57.75% pass7, 57.94% pass8
+idle / full load    15%      10%     11.97% pass6 (1.0), 9.16% pass9 (1.1)
+two-chain / full    60%      59.7%   59.24% pass6 (1.0), 57.94% pass9 (1.1)
 ==================  =======  ======  ============================================

@@ -39,28 +39,37 @@ checkout once that has run.
 1.1
 ---
 
-Not released yet. Two candidates, each `make signoff` in one go on a
-clean clone, failed sign-off, so neither carries a tag.
-
-- pass7 at 2e253ea (runs/pass7.rst, runs/signoff_pass7_2e253ea.txt)
-  failed on port skew (75.8 ps at SS), register clock pin slew (67.9 ps
-  at TT), setup (-0.22 ps, SS) and hold (-1.03 ps, FF).
-- pass8 at f672253 (runs/pass8.rst, runs/signoff_pass8_f672253.txt),
-  with pass7's fixes, failed on one hold endpoint alone: -9.10 ps at FF
-  (-4.76 at SS, -5.87 at TT) from scan_in[8] to the head of scan chain 8.
-  Every other check of sign-off and every own check passed.
-- What 1.1 brings: the balance's delay cells below the clock gates and
-  smaller buffers above them, for idle power; ICGx5 macro clock gates and
-  a 45 ps register slew bound; macro clocks on large tree buffers only
-  and leaf copies for far registers; setup and hold by threshold voltage
-  and buffers resized under their own vias in the eco-vt stage;
-  eco_vt_hold.tcl reading its constraints after the extracted
-  parasitics; 20 ps more hold repair on the core scan inputs in the
-  flow's constraints (runs/idle_power.rst, runs/pass8.rst).
-- pass8's routed figures: standard-cell power 16.658 mW at full load,
-  idle 9.15%, two-chain 57.94% (`make power-ratios`); workload power
-  30.43 mW; IR drop 1.82% VDD, 1.50% VSS; setup +12.83 ps (SS); port
-  registers within 28.6 ps of the mean (SS); register clock pin slew
-  35.2 ps (TT); DRC, LVS and routing clean.
-- Open: a release run of the head's flow (8eb21b7 or later) to SIGNOFF
-  PASS, then `--release`, four further DRC draws and the tag v1.1.
+- Commit 8eb21b7 (RTL 186f79d, unchanged since 1.0). The tag v1.1 marks
+  the commit that adds this release's records; no file of the flow
+  changed after 8eb21b7.
+- Signed off by pass9: `make signoff VARIANT=pass9 NUM_CORES=12
+  SIGNOFF_ARGS=--record` on a clean clone of 8eb21b7, in one go (2 h 57 min),
+  SIGNOFF PASS with 28 checks passed and 6 not applicable, and every own
+  check passed (runs/pass9.rst, runs/signoff_pass9_8eb21b7.txt).
+- Release check: `signoff run signoff/cckd.toml --release -D variant=pass9` on a clean clone of 1c04c6d (8eb21b7 with pass9's record) gave SIGNOFF PASS with 29 checks passed, the record within its bounds (runs/signoff_release_pass9_1c04c6d.txt).
+- DRC coverage: sign-off's deck ran on 85 of the die's 425 windows; four
+  further draws (`signoff run signoff/cckd.toml -D variant=pass9 --only
+  drc --seed N`, N = 1 to 4, each with its own --out) ran 85 windows
+  each and found no marker (runs/drc_draws_pass9.txt).
+- Figures (pass9): 71,361 cells; setup +14.04 ps (SS), hold +4.62 ps
+  (FF); port registers within 26.5 ps of the mean (FF; 21.8 SS, 23.7
+  TT); register clock pin slew 33.1 ps (TT); static IR drop 1.81% VDD,
+  1.50% VSS; workload power 30.42 mW of which 17.99 mW macro estimate;
+  standard-cell power 16.645 mW at full load (1.0: 17.207), idle 9.16% (1.524 mW), two-chain 57.94%; clock-gated flops 97.85%; SLVT 12.31% of cells; utilisation 55.83%; decision loop 9 cycles; decision
+  interval 650 cycles; 0 router markers, DRC and LVS clean.
+- What 1.1 brings against 1.0: the balance's delay cells below the clock
+  gates and smaller buffers above them, for idle power; ICGx5 macro clock
+  gates, macro clocks on large tree buffers only and a 45 ps register
+  slew bound with leaf copies for far registers; setup and hold by
+  threshold voltage and buffers resized under their own vias in the
+  eco-vt stage; eco_vt_hold.tcl reading its constraints after the
+  extracted parasitics; 20 ps more hold repair on the core scan inputs
+  in the flow's constraints (runs/idle_power.rst, runs/pass8.rst).
+- Candidates that failed on the way: pass7 at 2e253ea (port skew, clock
+  pin slew, setup -0.22 ps, hold -1.03 ps; runs/pass7.rst) and pass8 at
+  f672253 (one scan-input hold endpoint, -9.10 ps at FF;
+  runs/pass8.rst).
+- Open at 1.1: leakage recovery by threshold voltage is off (measured on
+  a copy of pass7 only); 257 ungated `clk` registers need an RTL change;
+  the routed ECO with cells (ECO_ROUTE=1) leaves markers, likely from the
+  router's reading of its own routes; two duplicate code pairs.

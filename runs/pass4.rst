@@ -26,7 +26,7 @@ clocks: 655 ps mean insertion at SS,     gate trunk with SLVT trees below and an
 electrical: test_mode's inverter and     repair with test_mode's case analysis lifted;    no slew, capacitance or
 nets of up to 118 loads                  fanout limit 32 (468edef)                        fanout violator at global
                                                                                           routing
-review R27: ring registers in the        ring pins between tail and codeword macros      MBIST gate enable +15.1 ps at
+review R27: ring registers in the        ring pins between tail and codeword macros       MBIST gate enable +15.1 ps at
 south-east corner                                                                         global routing
 =======================================  ===============================================  ===============================
 

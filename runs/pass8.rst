@@ -70,7 +70,7 @@ Power
 10%). By group (power_groups_pass8.txt): the tree above the gates
 587 uW, the ungated registers 329 uW, delay cells ahead of an ungated
 gate 150 uW, clock gates' clock pins 43 uW, the port, root and trunk
-buffers 71 uW, the ring 10 uW, leakage 318 uW (SLVT 267 uW).
+buffers 71 uW, the ring 12 uW, leakage 318 uW (SLVT 267 uW).
 
 The hold miss
 -------------

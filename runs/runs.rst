@@ -489,3 +489,13 @@ Area is standard-cell area from the stage's own report.
      - 
      - 
      - pass8.rst
+   * - pass9, make signoff (release 1.1)
+     - 186f79d
+     - make signoff in one go on a clean clone of 8eb21b7 at 12 threads: scan inputs with 20 ps more hold repair in the flow, detailed route 98 min to 0 markers, eco-vt (15 flops and 54 cells one VT slower, scan_in_8_buffer to HB1xp67 under the same vias), finish, signoff --record: SIGNOFF PASS, 28 checks; every own check passed; idle 9.16%, two-chain 57.94% of 16.645 mW routed
+     - +14.0
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 11,232
+     - pass9.rst, signoff_pass9_8eb21b7.txt
