@@ -1393,10 +1393,23 @@ module cckd_tb;
     ring_reset_in_frame(5);
     if (!ring_response_aborted)
       fail("a response came back across the ring reset");
-    ring_write_expect(FRAME_CFG, {25'b0, case_cfg_written}, "FRAME_CFG write on the third edge after ring reset");
+    ring_read_expect(MBIST_CTRL, 0, "MBIST_CTRL read on the third edge after ring reset");
+    ring_write_expect(FRAME_CFG, {25'b0, case_cfg_written}, "FRAME_CFG write after ring reset");
     ring_read_expect(FRAME_CFG, {25'b0, case_cfg}, "FRAME_CFG read after ring reset");
     if (decision_index >= expected_total)
       fail("the frames ended before the second ring reset");
+
+    // A read in flight across the reset must not answer the first request after it. That request
+    // writes a value that the count cannot reach, so a crossed response shows in its echo.
+    wait (samples_taken >= 600);
+    ring_send({1'b0, DECISION_COUNT}, 32'h0, 5, 1'b1);
+    ring_reset_in_frame(5);
+    if (!ring_response_aborted)
+      fail("a response came back across the third ring reset");
+    ring_write_expect(FRAME_CFG, {25'b0, case_cfg_written}, "FRAME_CFG write on the third edge after ring reset");
+    ring_read_expect(FRAME_CFG, {25'b0, case_cfg}, "FRAME_CFG read after the third ring reset");
+    if (decision_index >= expected_total)
+      fail("the frames ended before the third ring reset");
 
     wait_decisions(2 * SYMBOL_PERIOD * expected_total + 5000, "full4 across ring resets");
     wait_samples(5000, "full4 across ring resets");
