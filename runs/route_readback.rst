@@ -71,8 +71,7 @@ of the ECO's nets.
 
 What pass8e's route saw is of another kind: 838 metal spacing markers on
 M1 and 1,323 on M2 after its first pass, against end-of-line markers on M2
-to M5 here. The router itself, unlike the check, keeps only the markers
-inside each tile. Their cause was not found.
+to M5 here. Their cause was not found.
 
 Consequences
 ------------
