@@ -7,6 +7,7 @@ endif
 -include scripts/metrics.mk
 -include scripts/selftest.mk
 -include scripts/views.mk
+-include eco/eco.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 DEFAULT_LANES = 7
@@ -239,7 +240,7 @@ PYTHON ?= /usr/bin/python3
 .PHONY: ci ci-function ci-layout ci-model
 
 ci:
-	$(MAKE) -j 3 ci-function ci-layout ci-model
+	$(MAKE) -j 4 ci-function ci-layout ci-model ci-eco
 
 ci-model:
 	$(PYTHON) model/test_model.py

@@ -1,6 +1,6 @@
 diff -ruN base/design.json patched/design.json
---- base/design.json	2026-12-24 10:18:22.708817474 +0000
-+++ patched/design.json	2026-12-24 10:42:16.700228083 +0000
+--- base/design.json
++++ patched/design.json
 @@ -70,8 +70,8 @@
        "+test=ring",
        "+test=b2b",
@@ -13,8 +13,8 @@ diff -ruN base/design.json patched/design.json
    },
    "spec": "doc/interface.rst",
 diff -ruN base/tb/bench.mk patched/tb/bench.mk
---- base/tb/bench.mk	2026-12-24 10:18:22.706351549 +0000
-+++ patched/tb/bench.mk	2026-12-24 10:42:16.700648071 +0000
+--- base/tb/bench.mk
++++ patched/tb/bench.mk
 @@ -4,7 +4,7 @@
  BENCH_BINARY  := $(BENCH_DIR)/Vcckd_tb
  BENCH_FILES   := tb/kit_cells.sv tb/cckd_tb.sv
@@ -25,8 +25,8 @@ diff -ruN base/tb/bench.mk patched/tb/bench.mk
  
  .PHONY: bench-build bench
 diff -ruN base/tb/cckd_tb.sv patched/tb/cckd_tb.sv
---- base/tb/cckd_tb.sv	2026-12-24 10:18:22.706721863 +0000
-+++ patched/tb/cckd_tb.sv	2026-12-24 10:42:16.697286776 +0000
+--- base/tb/cckd_tb.sv
++++ patched/tb/cckd_tb.sv
 @@ -1726,12 +1726,12 @@
      case_with_frames("ties", 0, PACE_LINE, 0, READY_RANDOM);
    endtask
