@@ -322,3 +322,84 @@ database. R26 to R28 hold its findings.
      - A second M8 and M9 pair half way between the bump lines, and the macro
        clock gates, which take the placeholder clock energy off idle macros.
      - sign-off ir on the next pass
+
+Release 1.2: the cut flag
+-------------------------
+
+The `CORE_STATUS[4]` cut flag of release 1.2 was reviewed by a reviewer who
+did not write it, given the requirements, the interface specification's
+Resets, Samples, Ring, MBIST and "Where requests meet" sections, the patch
+plan and the RTL patch. The reviewer worked these cases through the patched
+RTL cycle by cycle: set and clear in one cycle, a ring read while a cut is
+being set, a core reset during a ring write to `CORE_STATUS`, `smp_sof` as
+the first sample after a core reset, `smp_sof` on the cycle after the last
+symbol closes, `smp_sof` on a chain outside the new or the old mask, MBIST
+start with the flag set, an eof sample still in the skid buffer, a blocked
+head, two sofs back to back and a ring reset alone. Each agreed with the
+requirements' text. One timing check was run on the patched synthesised
+netlist (slow corner, ideal clocks); the rest is cycle reasoning. The tests
+are the `cut` run of the patch's testbench, which uses the ports only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - finding
+     - class
+     - fix
+     - test
+   * - R29
+     - The first patch drove the block gate `u_regs.u_icg` from the framing
+       logic through 20 cells (arrival 634 ps, slack +294 ps before wires).
+       The gate sits near the clock root, about 272 ps early, as did
+       `u_mbist.u_icg` in R27.
+     - serious
+     - `frame_cut` is registered on the free clock (`u_regs.cut_event`), and
+       that register opens the gate and sets the flag one cycle later. No
+       port rule changes.
+     - sign-off slack of the gate enable on the ECO database
+   * - R30
+     - "Taken inside a frame" is not a port term.
+     - ambiguity
+     - Samples defines a cut by order of arrival, with a sof outside the
+       mask and a sof right after another one.
+     - `cut` run: back-to-back and out-of-mask cuts
+   * - R31
+     - When the flag can be seen after a cut was not stated; a cut that
+       waits for a free bank sets it later.
+     - gap
+     - Samples states the rule for a ring read at line rate.
+     - `cut` run: read sweep around the cut
+   * - R32
+     - The register table and "Where requests meet" lacked the field and the
+       meeting cases.
+     - gap
+     - Field and five rows added to the interface specification.
+     - one `cut` run check a row
+   * - R33
+     - `CORE_STATUS[0]` stays 1 until the last decision is out, so a sof in
+       that time reads bit 0 set and is not a cut.
+     - ambiguity
+     - One sentence in Samples.
+     - `cut` run: sof on the cycle after the last symbol closes
+   * - R34
+     - No case in the tests cuts a frame, so the restart path was checked
+       only by the reference model's own unit test, and the bench's idle
+       poll expects `CORE_STATUS` to read exactly 0.
+     - serious
+     - The `cut` run cuts frames mid-traffic and polls idle on its own.
+       The reference model has no flag yet.
+     - `cut` run, listed open for the model
+   * - R35
+     - Software of 1.1 that writes ones to `CORE_STATUS` now clears bit 4.
+     - minor
+     - Noted in the release record of 1.2.
+     - `cut` run: a write of 0 to bit 4 keeps the flag
+   * - R36
+     - The new flops need scan chains, and one more flop changes a chain's
+       length and so the polarity of its output.
+     - minor
+     - Each joins the chain of the nearest flop of its own clock group, and
+       the scan shift simulation traces the chains from the netlist.
+     - scan shift simulation on the ECO netlist

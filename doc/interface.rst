@@ -159,6 +159,20 @@ input then stalls and cannot recover).
 * A sample with `smp_sof` arriving inside a frame starts a new frame. The
   symbol that was being assembled is dropped, and the earlier frame ends
   without a `dec_eof`.
+* From release 1.2 such a cut sets `CORE_STATUS[4]`. A cut is a sample with
+  `smp_sof` that arrives after the frame's own `smp_sof` sample and before
+  the sample that closes the frame's last symbol, on any chain, in or out
+  of the mask that the new sample latches. A `smp_sof` right after another
+  one is a cut too. The first `smp_sof` after a core reset, and one that
+  arrives after the last symbol has closed, are not. Samples are framed in
+  their order of arrival, so the flag is set a few cycles after the cut is
+  accepted, later by every cycle that the sample waits for a free bank. At
+  line rate a ring read whose last byte arrives after the cut returns the
+  flag set, because a request reaches the core more than 13 ns after its
+  last byte. Writing 1 to bit 4 clears it, and the core reset clears it. Note
+  that `CORE_STATUS[0]` stays 1 until the last decision of a frame is out,
+  so a `smp_sof` that arrives after the last symbol has closed reads
+  `[0]` at 1 and does not set `[4]`.
 
 `smp_ready` is low in core reset and for 10 cycles after it, while MBIST
 runs and for 10 cycles after MBIST starts and ends. Otherwise it is low only while a chain's next sample
@@ -403,9 +417,9 @@ domain. Unlisted fields read 0 and ignore writes.
      - `[31:0]` decisions entered into the FIFO, saturating
    * - 0x44
      - `CORE_STATUS`
-     - R
+     - R, W1C (bit 4)
      - 0
-     - `[0]` frame active, `[3:1]` decisions in the FIFO
+     - `[0]` frame active, `[3:1]` decisions in the FIFO, `[4]` cut (sticky, release 1.2)
 
 A read of a core register returns its value at the moment the request
 reaches the core. `FRAME_CFG` takes effect at the next `smp_sof`, so a
@@ -467,6 +481,16 @@ Where requests meet
      - the count restarts from that cycle's accesses
    * - `dec_ready` low for more than four symbols
      - passes stop, then `smp_ready` falls; no decision is lost
+   * - a cut and a write of 1 to `CORE_STATUS[4]` on one core edge (1.2)
+     - the flag stays set, so that no cut is lost
+   * - a cut and a read of `CORE_STATUS` on one core edge (1.2)
+     - the read returns the old value, the next read returns bit 4 set
+   * - a core reset during a write to `CORE_STATUS` (1.2)
+     - done or refused as under Resets; the flag reads 0 afterwards
+   * - a ring reset with the flag set (1.2)
+     - the flag is kept
+   * - MBIST start with the flag set (1.2)
+     - the flag is kept; MBIST neither sets nor clears it
 
 Test ports
 ----------
