@@ -1,0 +1,74 @@
+Functional ECO of release 1.2 on release 1.1's database
+=======================================================
+
+The cut flag of release 1.2 (`CORE_STATUS[4]`) is built as an ECO on
+pass9's final database, with release 1.1's RTL and flow scripts unchanged.
+The patch (eco/rtl.patch) adds two flops, `u_regs.cut_event` on the free
+clock and `u_regs.frame_cut_seen` on the block gate `u_regs.u_icg`, and the
+read of bit 4.
+
+Changed registers
+-----------------
+
+The patched RTL goes through the frozen synthesis script (make eco-synth).
+Synthesis of the base RTL here gave pass9's netlist exactly (apart from
+source attributes), but the patched netlist is mapped afresh: 71,157 cells
+against 71,370, and gate names shift. So the changed registers are found by
+function, not by structure (eco/scripts/eco_cones.py). Every register
+output and input port gets a random 512-bit word from its name, every gate
+computes its Liberty function, and an endpoint whose word differs from the
+base's has changed. Synthesis numbers its clock gates and five flops, and
+those numbers shift: a gate is known by the registers it clocks and a flop
+by the words at its inputs. The search found exactly the endpoints the
+patch touches:
+
+::
+
+  numbered sequential cells: 329 base, 329 patched; ambiguous 0 base, 0 patched
+  endpoints: 26207 patched, 26203 base
+  changed endpoint: u_regs.cut_event$_SDFF_PP0_/CLK (new)
+  changed endpoint: u_regs.cut_event$_SDFF_PP0_/D (new)
+  changed endpoint: u_regs.frame_cut_seen$_SDFFE_PP0P_/CLK (new)
+  changed endpoint: u_regs.frame_cut_seen$_SDFFE_PP0P_/D (new)
+  changed endpoint: u_regs.hs_resp_data[4]$_SDFFCE_PN0P_/D (changed)
+  changed endpoint: u_regs.u_icg.u_cell/ENA (changed)
+
+Copied whole, the fan-in cones of these endpoints held 207 cells back to
+their registers. A net of the patched cone whose word equals that of a net
+that the routed database still holds is taken from that net instead, which
+leaves 18 gates and the two flops. Random words are no proof: the `equiv`
+check of the ECO's sign-off compares the result with the patched netlist.
+
+Edit of the database
+--------------------
+
+make eco-function (eco/scripts/eco_function.tcl) on a copy of pass9's
+6_final.odb, in under a minute:
+
+- 20 cells added (18 gates named eco_cut_*, the two flops as scan flops).
+- The two changed endpoints moved to the new logic. The gates that fed only
+  them were swept: 9 cells.
+- The new cells go to the mean of the pins they meet. Fillers within 3 um
+  of a target were lifted, the block was locked and detailed placement
+  moved only the new cells (largest move 17.6 um). The 32 fillers that a
+  new cell overlaps stay out, the others went back in place.
+- `u_regs.frame_cut_seen` takes the leaf net `clknet_1_0__leaf_clock_trunk_split_2_net`
+  of the tree below `u_regs.u_icg`, `u_regs.cut_event` the nearest free
+  leaf, `clknet_leaf_28_clock_trunk_registers_1_net`.
+- Scan: the flops join the chain of the nearest chain flop of their own
+  clock group, found with the stitch's own procedures (clock_port,
+  leaf_group), read from its script: `cut_event` after
+  `u_argmax.not_empty` in chain 8 (28.7 um away), `frame_cut_seen` after
+  `u_regs.access_valid` in chain 10 (38.9 um).
+- 47 nets to route: 20 new and 27 that gained or lost a pin (two clock
+  leaf nets, two scan nets and one scan enable net among them).
+
+Not done
+--------
+
+- The changed nets are not routed. The net-only route
+  (eco/scripts/eco_route_nets.tcl, runs/route_readback.rst) did not finish
+  on its trial, so the ECO has no routed database, no sign-off and none of
+  the own checks yet.
+- The scan shift simulation, equivalence and timing of the new paths have
+  not been run on the ECO netlist.

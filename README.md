@@ -33,7 +33,39 @@ plan's budgets of 10% and 59.7% (1.0: 11.97% and 59.24% of 17.207 mW).
 Release 1.0 (pass6 at 7fc1290, tag v1.0) and the candidates that failed
 before pass9 are in doc/releases.rst.
 
-Open, with the reason:
+**Release 1.2 is in work and not signed off.** It adds the sticky cut
+flag `CORE_STATUS[4]` (interface specification, Samples and Ring) as a
+functional ECO on release 1.1's routed database, with release 1.1's RTL
+(186f79d) and flow scripts (8eb21b7) unchanged. What has landed:
+
+- The RTL and testbench change as a patch (eco/rtl.patch, eco/tb.patch)
+  that `make eco-src` applies to a copy in build/eco/src, and its own
+  sign-off configuration signoff/cckd_eco.toml with the same limits, a
+  `[frozen]` table on the base's final database and the ECO's own goals.
+  `make ci-eco` (part of `make ci`) runs its lock, design and bench checks
+  on the patched copy: all passed (the `cut` run included).
+- The change's review (doc/design_review.rst, R29 to R36); its first
+  finding moved the flag's set behind a register (`u_regs.cut_event`).
+- The testbench's `cut` run: a port-level sweep of a cut against a clearing
+  write and a read of `CORE_STATUS`, out-of-mask cuts, MBIST and both
+  resets. It fails on the base RTL and kills seven hand-made mutants of the
+  new logic.
+- `make eco-synth eco-plan eco-function`: the changed registers found by
+  function between the base and patched netlists, and 20 cells placed on a
+  copy of pass9's database with 9 swept (runs/eco_function.rst).
+- The cause of the router's markers on a read-back database: they come
+  from the check's tile seams, not from the routes (runs/route_readback.rst).
+
+Open for 1.2: the net-only ECO route did not finish on its trial (a pass
+over every tile, 10 shorts, then a crash while writing pin access), so the
+ECO has no routed database, no sign-off, no own checks and no views. The
+cause of pass8e's 2,219 M1 and M2 markers is not known. The three
+surviving mutants of the base got no killing test: a ring-reset check was
+added, and each survivor has a written argument that no port or bench
+figure can see it at the specified clocks (runs/survivors.rst). The reference model has no cut flag. The signoff mutants check has
+not been run on the patched copy.
+
+Open for 1.1, with the reason:
 
 - The routed ECO with cells (ECO_ROUTE=1) is off. On pass8 it left 2,219
   markers after 36 minutes of its first pass, as on pass5 (2,222). The
@@ -111,6 +143,8 @@ Test command: `make ci`
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the ORFS stages at LANES = 7 in build/flow |
 | `make eco` | the ECO on the routed database without a new route (`eco-vt`: threshold-voltage swaps and buffers resized under their own vias); with ECO_ROUTE=1 first the repair with its route in steps (`eco-run`, off) |
 | `make signoff` | the flow to GDS with the ECO, the whole `signoff` run (SIGNOFF_ARGS, e.g. `--record`), and the own checks and views |
+| `make ci-eco` | applies the 1.2 patch to a copy and runs the ECO configuration's lock, design and bench checks on it |
+| `make eco-synth eco-plan eco-function` | the patched RTL's synthesis, the changed registers and the ECO edit on the base's final database (VARIANT names the base) |
 | `make ci` | the function checks of `signoff`, the model's tests, and the flow through detailed placement with `signoff run --early` and the floorplan and scan checks |
 | `make scan-shift`, `xcheck`, `mbist-netlist` | gate-level simulations of the scan chains, the reset and MBIST |
 | `make cg-share`, `vt-share`, `utilisation`, `power-ratios`, `power-groups`, `loop-latency`, `clock-tree` | the project's own measurements |
