@@ -129,9 +129,9 @@ doc/releases.rst.
 The run history, with each pass's figures and what decided it, is in
 runs/ (runs.rst has the table).
 
-CI (`.ci/run` on a clean clone of 0c2b67b, the commit tagged v1.1, empty
-HOME, 8 threads) passed in 10 minutes, and on 648f306 in 13 minutes at 3
-threads; both have 8eb21b7's flow.
+CI (`.ci/run` on a clean clone of 5fdc8c7, empty HOME, 8 threads) passed
+in 10 minutes, with the patched copy's checks (`make ci-eco`) beside the
+base's. On 0c2b67b, the commit tagged v1.1, it passed in 10 minutes.
 
 ## Building
 
