@@ -72,3 +72,26 @@ Not done
   the own checks yet.
 - The scan shift simulation, equivalence and timing of the new paths have
   not been run on the ECO netlist.
+
+Plain incremental route
+-----------------------
+
+As a second attempt, the 47 nets lost their wires on the edited database
+and were routed with the flow's settings: `global_route -start_incremental`
+and `-end_incremental` around the edit, then `detailed_route
+-droute_end_iter 64` at 8 threads. Its first pass went over every tile and
+took 39 min 34 s (27.9 GB) to end with 2,382 violations, the signature of
+pass8e (2,219) with 20 cells in place of pass8e's repair:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     V5     M6
+  CutSpcTbl            0      0      0      0     29      0     12      1      0
+  Metal Spacing      845   1311      0      3      0      4      0      0      1
+  Short                0     40      1     77      0     21      0      0      0
+  eolKeepOut           0      9      0      0      0      0      0      0      3
+
+The ECO touches 47 nets, so markers by the thousand on M1 and M2, where
+the block has no M1 wire, point at the router's reading of the untouched
+block rather than at the new routes. We stopped the run there. The cause is
+not found, and the ECO has no routed database.

@@ -57,8 +57,10 @@ functional ECO on release 1.1's routed database, with release 1.1's RTL
   from the check's tile seams, not from the routes (runs/route_readback.rst).
 
 Open for 1.2: the net-only ECO route did not finish on its trial (a pass
-over every tile, 10 shorts, then a crash while writing pin access), so the
-ECO has no routed database, no sign-off, no own checks and no views. The
+over every tile, 10 shorts, then a crash while writing pin access), and a
+plain incremental route of the 47 nets ended its first pass over every
+tile with 2,382 violations, 2,156 of them M1 and M2 spacing
+(runs/eco_function.rst). So the ECO has no routed database, no sign-off, no own checks and no views. The
 cause of pass8e's 2,219 M1 and M2 markers is not known. The three
 surviving mutants of the base got no killing test: a ring-reset check was
 added, and each survivor has a written argument that no port or bench
