@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route route-resume eco eco-run eco-vt final ci-flow clean place-reports routed-reports \
+.PHONY: synth floorplan place cts route route-resume eco eco-run eco-vt final ci-flow clean place-reports routed-reports signoff-base \
         ci-checks synth-counts outline bumps early signoff
 
 # STAGES
@@ -199,7 +199,16 @@ SIGNOFF_DIR        = build/signoff-$(VARIANT)
 # --record for the run whose figures the README gives
 SIGNOFF_ARGS      ?=
 
-signoff: final
+# Release 1.2: the base as release 1.1 built it, then its functional ECO
+# (eco/eco.mk) with the ECO's own sign-off. Both run, and the target fails
+# afterwards if either did.
+signoff:
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-base || failed=1; \
+	$(MAKE) --no-print-directory eco-signoff ECO_BASE=$(VARIANT) || failed=1; \
+	exit $$failed
+
+signoff-base: final
 	@mkdir -p $(SIGNOFF_DIR)-own
 	@failed=0; \
 	signoff run signoff/cckd.toml -D variant=$(VARIANT) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) \

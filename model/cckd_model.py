@@ -123,6 +123,7 @@ class Demapper:
         self.energies = np.zeros(WORDS, dtype=np.int64)
         self.frame_config = 0x0F
         self.frame = None
+        self.cut = False
         self.decisions = []
         self.access_count = 0
         self.saturated = 0
@@ -160,10 +161,19 @@ class Demapper:
         mask = value & 0xF or 0xF
         self.frame_config = (value & 0x70) | mask
 
+    # CORE_STATUS[4], the cut flag of release 1.2: writing 1 clears it. The
+    # model has no cycles, so a clear follows every sample given before it
+    # (in the block a set in the clearing cycle wins).
+    def write_core_status(self, value):
+        if value >> 4 & 1:
+            self.cut = False
+
     # SAMPLE PORT
 
     def sample(self, chain, i, q, sof=False, eof=False):
         if sof:
+            # a sample with sof inside a frame cuts it (release 1.2)
+            self.cut = self.cut or self.frame is not None
             self.frame = Frame(self.frame_config & 0xF, self.frame_config >> 4 & 7)
         frame = self.frame
         if frame is None or chain not in frame.received:

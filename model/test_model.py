@@ -352,6 +352,40 @@ class FrameTest(unittest.TestCase):
         self.assertEqual([(w, q) for w, q, _ in decisions], expected)
 
 
+    def test_cut_flag(self):
+        rng = np.random.RandomState(14)
+        first = stream_of([self.frames[0]], "ascending", rng, 0xF)
+        second = stream_of([self.frames[1]], "random", rng, 0xF)
+
+        # sof as the first sample after reset, and on the sample after the
+        # last symbol closed: no cut
+        demapper = load(self.setup)
+        feed(demapper, first)
+        self.assertFalse(demapper.cut)
+        feed(demapper, second)
+        self.assertFalse(demapper.cut)
+
+        # sof inside a frame sets it; only a write with bit 4 clears it
+        demapper = load(self.setup)
+        feed(demapper, first[:128 + 40])
+        self.assertFalse(demapper.cut)
+        feed(demapper, second[:1])
+        self.assertTrue(demapper.cut)
+        demapper.write_core_status(0x0F)
+        self.assertTrue(demapper.cut)
+        demapper.write_core_status(0x10)
+        self.assertFalse(demapper.cut)
+        feed(demapper, second[1:])
+        self.assertFalse(demapper.cut)
+
+        # sof on a chain outside the mask, inside a frame, sets it too
+        demapper = load(self.setup)
+        demapper.write_frame_config(self.setup["shift"] << 4 | 0x5)
+        feed(demapper, [sample for sample in first if sample["chain"] in (0, 2)][:40])
+        self.assertFalse(demapper.cut)
+        feed(demapper, [dict(chain=1, i=0, q=0, sof=True, eof=False)])
+        self.assertTrue(demapper.cut)
+
     def test_outside_frame_dropped(self):
         rng = np.random.RandomState(12)
         first = stream_of([self.frames[0]], "ascending", rng, 0xF)

@@ -15,13 +15,17 @@ odb = "build/flow/results/asap7/cckd/$base-eco/6_final.odb"
 gds = "build/flow/results/asap7/cckd/$base-eco/6_final.gds"
 
 # FROZEN
-# Release 1.1's routed block. Only the cells that the patch adds (eco_cut_*
-# and the two new flops) and the gates it sweeps may differ.
+# Release 1.1's routed block. The cells that the patch adds are not
+# changes of the kept items; the two new flops join the clock tree, and the
+# nine gates that only fed the two changed endpoints are swept, which
+# placement counts as removed. Nothing else may differ.
 [frozen]
 start = "build/flow/results/asap7/cckd/$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_cut_*", "u_regs.cut_event*", "u_regs.frame_cut_seen*"]
-reason = "the cells and flops of the CORE_STATUS cut flag, added by the functional ECO"
+except = ["u_regs.cut_event*", "u_regs.frame_cut_seen*",
+          "_105279_", "_105280_", "_105281_", "_105282_", "_105283_", "_105284_", "_105285_", "_105286_",
+          "_127473_"]
+reason = "the CORE_STATUS cut flag's two new flops on the clock tree, and the nine gates of the old u_regs.u_icg enable and hs_resp_data[4] logic that the functional ECO sweeps once their only loads move to the new logic"
 
 # MODES
 [[mode]]

@@ -211,6 +211,158 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# PIN ACCESS OF THE NEW CELLS
+# The ECO route moves no other net's wire, so a new cell must sit where its
+# signal pins can be reached between the wires already there. A pin counts
+# as reachable on an M2 track that crosses it (the VIA12 inside the pin) if
+# no M2 shape of another net lies on that track within 72 nm of the pin's
+# centre (a VIA12 landing and its spacing). Each signal pin needs
+# ECO_ACCESS_TRACKS such tracks. A cell that misses is put back at its
+# target with a locked copy of itself over the site it left, and placed
+# again, for at most ECO_ACCESS_ROUNDS rounds.
+set m2 [[$db getTech] findLayer M2]
+set track_ys [[$block findTrackGrid $m2] getGridY]
+set need_tracks $::env(ECO_ACCESS_TRACKS)
+set reach [expr {$halo + 3 * $dbu}]
+set routed_here [dict create]
+foreach net [concat $new_nets $touched_nets] {
+  dict set routed_here [$net getName] 1
+}
+set windows {}
+foreach inst $new_insts {
+  lassign $target($inst) x y
+  lappend windows [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+}
+proc eco_in_window {x0 y0 x1 y1} {
+  foreach window $::windows {
+    lassign $window a b c d
+    if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
+      return 1
+    }
+  }
+  return 0
+}
+# Other nets' M2 shapes near the targets, filed by the track they sit on
+array set m2_on_track {}
+set iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed_here [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {![eco_in_window [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 2 * $dbu}] \
+          [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 2 * $dbu}]]} {
+    continue
+  }
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set rects {}
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] eq $m2} {
+            lappend rects [list [expr {[$point getX] + [$via_box xMin]}] [expr {[$point getY] + [$via_box yMin]}] \
+                             [expr {[$point getX] + [$via_box xMax]}] [expr {[$point getY] + [$via_box yMax]}]]
+          }
+        }
+      } elseif {[$shape getTechLayer] eq $m2} {
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {[eco_in_window $x0 $y0 $x1 $y1]} {
+          foreach track $track_ys {
+            if {$track > $y0 && $track < $y1} {
+              lappend m2_on_track($track) [list $x0 $x1]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+proc eco_unreachable_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set free 0
+    foreach track $::track_ys {
+      if {$track < [$box yMin] + 9 || $track > [$box yMax] - 9} {
+        continue
+      }
+      set taken 0
+      if {[info exists ::m2_on_track($track)]} {
+        foreach span $::m2_on_track($track) {
+          if {[lindex $span 0] < $centre + 72 && [lindex $span 1] > $centre - 72} {
+            set taken 1
+            break
+          }
+        }
+      }
+      if {!$taken} {
+        incr free
+      }
+    }
+    if {$free < $::need_tracks} {
+      lappend pins "[[$iterm getMTerm] getName]:$free"
+    }
+  }
+  return $pins
+}
+set keepouts {}
+for {set round 0} {1} {incr round} {
+  set missing {}
+  foreach inst $new_insts {
+    set pins [eco_unreachable_pins $inst]
+    if {$pins ne ""} {
+      lappend missing $inst
+      puts "ECO access round $round: [$inst getName] at [$inst getLocation] lacks tracks on $pins"
+    }
+  }
+  if {$missing eq "" || $round >= $::env(ECO_ACCESS_ROUNDS)} {
+    break
+  }
+  foreach inst $missing {
+    set copy [odb::dbInst_create $block [$inst getMaster] eco_keepout_[llength $keepouts]]
+    $copy setOrient [$inst getOrient]
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus LOCKED
+    lappend keepouts $copy
+    lassign $target($inst) x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  }
+  foreach inst $new_insts {
+    if {[lsearch -exact $missing $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $new_insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach copy $keepouts {
+  odb::dbInst_destroy $copy
+}
+if {$missing ne ""} {
+  utl::error FLW 939 "[llength $missing] new cells have no placement with reachable pins after $round rounds."
+}
+puts "ECO pin access: every new cell's signal pins reach $need_tracks free M2 tracks, after $round rounds\
+  and [llength $keepouts] sites left"
+
 foreach inst [array names status] {
   $inst setPlacementStatus $status($inst)
 }

@@ -1,0 +1,95 @@
+Routed ECO of release 1.2: the held route
+==========================================
+
+Third attempt at routing the 47 nets of the cut-flag ECO on pass9's
+cached database (make eco-route VARIANT=pass9, eco/scripts/eco_route_held.tcl,
+8 threads), after the net-only route with obstructions and the plain
+incremental route (runs/eco_function.rst). All figures below are from
+runs on this machine on 2026-12-24; the commit that holds the scripts is
+named in the README.
+
+Why the router reroutes what it was not asked to
+------------------------------------------------
+
+On a routed block, detailed_route's first pass opens every tile and
+reroutes the nets in it, whatever the ECO touched: the plain incremental
+route of the 47 nets took 39 min 34 s and 27.9 GB for that pass, as long as
+the block's own first pass, and ended with 2,382 violations spread over
+the block (845 M1 and 1,311 M2 metal spacing). Wire type FIXED does not
+stop it. The markers of that pass were not traced to single shapes, so
+why the reroute of untouched nets breaks M1 and M2 spacing is still not
+known. The 43 markers that drt::check_drc reads on an untouched routed
+database have a separate cause, the check's tile seams
+(runs/route_readback.rst).
+
+The held route does not depend on either: the router never sees the
+untouched nets as nets.
+
+Method
+------
+
+Three sessions, each on its own (ECO_ROUTE_STEP):
+
+1. def: the edited database (7_1_eco_placed.odb) is written as DEF with
+   the 47 nets' wires removed.
+2. route: a scratch database is read from that DEF. Each of the other
+   74,320 routed nets becomes a special net whose wiring is its own
+   shapes, 1,361,452 special boxes made from the wire's segments, patches
+   and vias, shape for shape. The router keeps special wiring as fixed
+   shapes of its net and never rips it up. Global route with the flow's
+   layers and adjustments, then detailed_route with the flow's arguments,
+   on the 47 nets only. The routes are read back from the router's DEF,
+   path by path.
+3. splice: the routes are written into the edited database with a wire
+   encoder (the same steps as a DEF reader). No other net's wire is
+   opened.
+
+Pin access of the new cells
+---------------------------
+
+The first route on the placement of runs/eco_function.rst stopped at 2
+shorts after 35 iterations, both at `eco_cut_cell_7` (AO221x1), which the
+placer had put where six other nets run M2 wires across all of its pins'
+tracks; two of those nets are held. eco_function.tcl now checks each new
+cell after placement: every signal pin needs 2 M2 tracks that cross it on
+which no held net's M2 shape lies within 72 nm of the pin's centre. A cell
+that misses is put back at its target with a locked copy of itself over
+the site it left, and placed again. On pass9 three cells missed
+(`eco_cut_cell_7`, `_10`, `_11`) and all found sites in one round; the
+largest move from a target fell from 17.6 to 13.2 um, and 36 fillers are
+out under new cells (32 before).
+
+The corner rule
+---------------
+
+With that placement the router finished with 0 markers in 204 s. The
+splice, the eco-vt stage and the finishing stages ran, and a first
+sign-off of drc, frozen, goals, routing and equiv on the result found one
+DRC marker: M3.S.6, corner-to-corner spacing below 20 nm, at (94.09,
+91.63) um. It lies between the M3 enclosure of a VIA34 of
+`eco_cut_net_4` (94.104 to 94.122, 91.627 to 91.661 um) and that of a
+VIA23 of the held net `_017721_` (94.068 to 94.086, 91.597 to 91.625 um):
+18 nm across and 2 nm up, 18.1 nm apart.
+
+The technology LEF has the rule for M3 (LEF58_CORNERSPACING, 0.02 um),
+so the router knows it, but it does not hold it against special wiring.
+eco_route_held.tcl therefore measures every ECO shape on M1, M2 and M3
+against the held shapes after the route, as the deck does: two shapes of
+different nets whose projections are apart on both axes and closer than
+20 nm, unless a touching shape of either net runs alongside the other
+(the deck merges a net's shapes, and such a pair is a spacing pair). For
+each pair the 21 nm square at the held corner that faces the ECO shape
+becomes a routing obstruction and the route runs again in a new session.
+
+- Obstructions made in the session that had routed did not move the
+  route: a second and third detailed_route gave the same shapes, with
+  obstructions over them. In a new session they do.
+- Without the test for a touching shape, the check found 17 pairs after
+  the first route, 10 after the second; the third route could not keep
+  away from 2 of the M2 obstructions, which lay at pin access points
+  (5 markers, shorts with the obstructions). Most of those pairs had a
+  shape of the same net alongside and were no corners in the merged
+  outline. With the test, the first route has 2 pairs, the marker that
+  sign-off found (against the wire and the via of `_017721_`).
+
+Results follow in the next sections once the sign-off of the routed ECO has run.
