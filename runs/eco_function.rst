@@ -51,7 +51,10 @@ make eco-function (eco/scripts/eco_function.tcl) on a copy of pass9's
 - The new cells go to the mean of the pins they meet. Fillers within 3 um
   of a target were lifted, the block was locked and detailed placement
   moved only the new cells (largest move 17.6 um). The 32 fillers that a
-  new cell overlaps stay out, the others went back in place.
+  new cell overlaps stay out, the others went back in place. (Since
+  d75f95f: fillers within 5 um are lifted, and a cell whose pins lack free
+  M2 tracks is placed again, runs/eco_route.rst; on pass9 the largest move
+  is then 13.2 um and 36 fillers stay out.)
 - `u_regs.frame_cut_seen` takes the leaf net `clknet_1_0__leaf_clock_trunk_split_2_net`
   of the tree below `u_regs.u_icg`, `u_regs.cut_event` the nearest free
   leaf, `clknet_leaf_28_clock_trunk_registers_1_net`.
@@ -66,12 +69,10 @@ make eco-function (eco/scripts/eco_function.tcl) on a copy of pass9's
 Not done
 --------
 
-- The changed nets are not routed. The net-only route
-  (eco/scripts/eco_route_nets.tcl, runs/route_readback.rst) did not finish
-  on its trial, so the ECO has no routed database, no sign-off and none of
-  the own checks yet.
-- The scan shift simulation, equivalence and timing of the new paths have
-  not been run on the ECO netlist.
+- The changed nets were not routed in this record's runs. The net-only
+  route (eco/scripts/eco_route_nets.tcl, runs/route_readback.rst) did not
+  finish on its trial. The third attempt, the held route of
+  runs/eco_route.rst, routed them.
 
 Plain incremental route
 -----------------------
