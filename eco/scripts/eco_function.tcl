@@ -557,6 +557,7 @@ close $handle
 # Gates that fed only the moved endpoints go, and so on up their cones
 set removed {}
 set destroyed {}
+set swept_inputs {}
 set nets $old_nets
 while {[llength $nets]} {
   set nets [lassign $nets net]
@@ -583,6 +584,7 @@ while {[llength $nets]} {
     set input_net [$iterm getNet]
     if {[$iterm isInputSignal] && $input_net != "NULL" && [$input_net getSigType] eq "SIGNAL"} {
       lappend nets $input_net
+      lappend swept_inputs $input_net
     }
   }
   lappend removed "[$driver getName] $master"
@@ -596,10 +598,13 @@ foreach item $removed {
 }
 
 # NETS TO ROUTE
-# New nets, and the nets that gained or lost a pin
+# New nets, and the nets that gained or lost a pin: a net that fed a swept
+# gate and lives on keeps a wire to the gate's pin, whose VIA12 landing is
+# then a lone M1 shape (the routing check's Min_Area on M1), so it is
+# routed again too
 set handle [open $::env(ECO_NETS_OUT) w]
 set listed {}
-foreach net [concat $new_nets $touched_nets] {
+foreach net [concat $new_nets $touched_nets $swept_inputs] {
   if {$net in $destroyed} {
     continue
   }

@@ -71,13 +71,15 @@ switch $step {
 
     # CORNER RULE
     # The kit's deck wants 20 nm between corners of two shapes on M1, M2 and
-    # M3 (M1.S.6, M2.S.6, M3.S.6). The technology LEF has the rule, but the
-    # router does not hold it against special wiring: a first route left
-    # an M3 via enclosure 18 nm across and 2 nm up from a held one. Held
-    # shapes on these layers are filed in bins of 2 um, and after the route
-    # every ECO shape is measured against them. For a pair of
-    # shapes whose projections are apart on both axes and closer than
-    # 20 nm, the square of 21 nm at the held shape's corner that faces the
+    # M3 (M1.S.6, M2.S.6, M3.S.6, measured straight), and the router's own
+    # check (LEF58_CORNERSPACING, 0.02 um) flags two corners closer than
+    # 20 nm on both axes (sign-off's routing check read 18 nm across and
+    # 20 nm up as a marker). The router does not hold the rule against
+    # special wiring: a first route left an M3 via enclosure 18 nm across
+    # and 2 nm up from a held one. Held shapes on these layers are filed in
+    # bins of 2 um, and after the route every ECO shape is measured against
+    # them. For a pair of shapes whose projections are apart on both axes
+    # and at most 20 nm apart on each, the square of 21 nm at the held shape's corner that faces the
     # ECO shape becomes a routing obstruction, which holds every point of
     # that quarter within 20 nm of the corner, and the route is run again
     # in a new session (obstructions made within the session that routed
@@ -183,7 +185,7 @@ switch $step {
                 lassign $item other a b c d
                 set dx [expr {max($a - $x1, $x0 - $c)}]
                 set dy [expr {max($b - $y1, $y0 - $d)}]
-                if {$dx > 0 && $dy > 0 && $dx * $dx + $dy * $dy < $space * $space
+                if {$dx > 0 && $dy > 0 && max($dx, $dy) <= $space
                     && ![eco_corner_covered $layer [list $x0 $y0 $x1 $y1] [list $a $b $c $d] $rects]
                     && ![eco_corner_covered $layer [list $a $b $c $d] [list $x0 $y0 $x1 $y1] \
                            [eco_held_near $layer $other $a $b $c $d]]} {
@@ -411,8 +413,23 @@ switch $step {
     set file [open $::env(ECO_ROUTES)]
     set routes [split [string trim [read $file]] "\n"]
     close $file
-    if {[llength $routes] != [dict size $eco_nets]} {
-      error "ECO ROUTE HELD: [llength $routes] routes for [dict size $eco_nets] nets"
+    # A net left with one pin (a register whose only load was swept) has
+    # no route and loses its wire
+    set routed_names {}
+    foreach line $routes {
+      lappend routed_names [lindex $line 0]
+    }
+    set unpinned 0
+    dict for {name net} $eco_nets {
+      if {$name ni $routed_names} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          error "ECO ROUTE HELD: no route for $name"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr unpinned
+      }
     }
     set encoder [odb::dbWireEncoder]
     foreach line $routes {
@@ -458,7 +475,8 @@ switch $step {
       $encoder end
     }
     write_db [file join $::env(RESULTS_DIR) $::env(ECO_OUTPUT)]
-    puts "ECO ROUTE HELD SPLICED: [llength $routes] nets, [expr {[clock seconds] - $start}] s"
+    puts "ECO ROUTE HELD SPLICED: [llength $routes] nets, $unpinned with one pin and no wire,\
+      [expr {[clock seconds] - $start}] s"
   }
 
   default {
