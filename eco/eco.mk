@@ -54,13 +54,13 @@ eco-function: eco-plan
 # variant's 5_route.odb, with the base's constraints.
 ECO_HELD = ECO_NETS=$(ECO_DIR)/eco_nets.txt ECO_DEF=$(ECO_DIR)/7_2_eco_held.def \
   ECO_ROUTES=$(ECO_DIR)/7_2_eco_held_routes.txt ECO_ROUTED_DEF=$(ECO_DIR)/7_2_eco_held_routed.def \
-  ECO_OBSTRUCTIONS=$(ECO_DIR)/7_2_eco_held_obstructions.txt
+  ECO_OBSTRUCTIONS=$(ECO_DIR)/7_2_eco_held_obstructions.txt ECO_RELEASED=$(ECO_DIR)/7_2_eco_held_released.txt
 ECO_ROUTE_ATTEMPTS ?= 8
 eco-route: eco-function
 	$(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route_held.tcl \
 	  RUN_LOG_NAME_STEM=7_2_eco_held_def ECO_ROUTE_STEP=def ECO_INPUT=7_1_eco_placed.odb $(ECO_HELD)
 	@grep -q "^ECO ROUTE HELD DEF" $(WORK_HOME)/logs/asap7/cckd/$(ECO_VARIANT)/7_2_eco_held_def.log
-	rm -f $(ECO_DIR)/7_2_eco_held_obstructions.txt
+	rm -f $(ECO_DIR)/7_2_eco_held_obstructions.txt $(ECO_DIR)/7_2_eco_held_released.txt
 	@for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 	  $(ORFS) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_route_held.tcl \
 	    RUN_LOG_NAME_STEM=7_2_eco_held_route_$$attempt ECO_ROUTE_STEP=route \

@@ -74,22 +74,51 @@ VIA23 of the held net `_017721_` (94.068 to 94.086, 91.597 to 91.625 um):
 The technology LEF has the rule for M3 (LEF58_CORNERSPACING, 0.02 um),
 so the router knows it, but it does not hold it against special wiring.
 eco_route_held.tcl therefore measures every ECO shape on M1, M2 and M3
-against the held shapes after the route, as the deck does: two shapes of
-different nets whose projections are apart on both axes and closer than
-20 nm, unless a touching shape of either net runs alongside the other
-(the deck merges a net's shapes, and such a pair is a spacing pair). For
-each pair the 21 nm square at the held corner that faces the ECO shape
-becomes a routing obstruction and the route runs again in a new session.
+against the held shapes after the route: two shapes of different nets
+whose projections are apart on both axes, unless a touching shape of
+either net runs alongside the other (the deck merges a net's shapes, and
+such a pair is a spacing pair). For each pair the 21 nm square at the held
+corner that faces the ECO shape becomes a routing obstruction and the
+route runs again in a new session.
 
 - Obstructions made in the session that had routed did not move the
   route: a second and third detailed_route gave the same shapes, with
   obstructions over them. In a new session they do.
-- Without the test for a touching shape, the check found 17 pairs after
-  the first route, 10 after the second; the third route could not keep
-  away from 2 of the M2 obstructions, which lay at pin access points
-  (5 markers, shorts with the obstructions). Most of those pairs had a
-  shape of the same net alongside and were no corners in the merged
-  outline. With the test, the first route has 2 pairs, the marker that
-  sign-off found (against the wire and the via of `_017721_`).
+- The first form of the check took the deck's straight-line measure
+  (under 20 nm) and had no test for a touching shape. It found 17 pairs
+  after the first route and 10 after the second; the third route could
+  not keep away from 2 of the M2 obstructions, which lay at pin access
+  points (5 markers, shorts with the obstructions). Most of those pairs
+  had a shape of the same net alongside. With the test, the first route
+  had 2 pairs, the marker that sign-off's DRC found, and the second route
+  none (2 obstructions, 0 router markers).
+- Sign-off's routing check on that result (the full run on d75f95f's
+  scripts, build/signoff-pass9-eco) read 3 further Corner_Spacing markers
+  on M3, each 18 nm across and 14 to 20 nm up, which the deck's straight
+  measure passes (22.8 nm and more). The router flags a corner closer
+  than 20 nm on both axes, so the check now takes that measure, which
+  holds the deck's too.
 
-Results follow in the next sections once the sign-off of the routed ECO has run.
+Nets that fed a swept gate
+--------------------------
+
+The same routing check read 10 Min_Area markers on M1, on 8 nets near the
+new cells that the ECO had not routed: each had fed one of the 9 swept
+gates and kept its wire to that gate's pin, whose VIA12 landing was left
+as a lone M1 shape. eco_function.tcl now lists the nets that lose a pin
+to the sweep for the route as well: 55 nets on pass9 (20 new, 27 that
+gained or lost a pin at the edit, 8 that lost one to the sweep).
+
+The goal of 47 nets rerouted
+----------------------------
+
+The ECO configuration's goal, `nets_rerouted` at most 47, was set from the
+edit's count of nets to route before any routed run. That count left out
+the 9 nets that the sweep deletes, which sign-off's figure counts (the
+first full run read 56: the 47 and the 9), and the 8 nets above. With the
+sweep the figure is 64 at the least; without it, 49, since the two nets
+that lose the moved endpoints must lose their wires to them. The goal
+cannot be met by this patch, and stays as set: the miss is a finding of
+the ECO, and the sign-off of the ECO fails on it.
+
+RESULTS_PLACEHOLDER

@@ -43,6 +43,19 @@ proc eco_nets {block names} {
 }
 
 set names [eco_read_names $::env(ECO_NETS)]
+# Held nets released by earlier attempts for the corner rule (see there)
+# are routed with the ECO's nets
+set released {}
+if {[file exists $::env(ECO_RELEASED)]} {
+  set released [eco_read_names $::env(ECO_RELEASED)]
+}
+if {$step ne "def"} {
+  foreach name $released {
+    if {$name ni $names} {
+      lappend names $name
+    }
+  }
+}
 
 switch $step {
   def {
@@ -68,6 +81,11 @@ switch $step {
     set tech [[ord::get_db] getTech]
     set_thread_count $::env(NUM_CORES)
     set eco_nets [eco_nets $block $names]
+    dict for {name net} $eco_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
 
     # CORNER RULE
     # The kit's deck wants 20 nm between corners of two shapes on M1, M2 and
@@ -270,12 +288,25 @@ switch $step {
     puts "ECO ROUTE HELD: router finished with $violations markers and [llength $pairs] corner pairs closer than\
       $corner_space nm, [llength $obstructions] obstructions, [expr {[clock seconds] - $start}] s"
     if {$pairs ne ""} {
-      # The quarter of the held shape's corner that faces the ECO shape, for
-      # the next attempt in a session of its own
+      # On M3, the quarter of the held shape's corner that faces the ECO
+      # shape, for the next attempt in a session of its own. On M1 and M2
+      # the pairs sit at pin access points, where the router could not keep
+      # away from such obstructions (shorts with them): the held net is
+      # released and routed with the ECO's nets in the next attempt.
       set file [open $::env(ECO_OBSTRUCTIONS) a]
+      set release_file [open $::env(ECO_RELEASED) a]
       foreach pair $pairs {
         lassign $pair name layer x0 y0 x1 y1 other a b c d
         puts "ECO ROUTE HELD: corner of $name on $layer ($x0 $y0 $x1 $y1) and $other ($a $b $c $d)"
+        if {$layer in {M1 M2}} {
+          set plain $other
+          if {$plain ni $released} {
+            puts $release_file $plain
+            lappend released $plain
+            puts "ECO ROUTE HELD: $plain released"
+          }
+          continue
+        }
         if {$x0 >= $c} {
           set ox0 $c
           set ox1 [expr {$c + $corner_space + 1}]
@@ -293,6 +324,7 @@ switch $step {
         puts $file [list $layer $ox0 $oy0 $ox1 $oy1]
       }
       close $file
+      close $release_file
       puts "ECO ROUTE HELD AGAIN: [llength $pairs] corner pairs"
       exit 0
     }
