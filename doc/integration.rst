@@ -410,3 +410,32 @@ What rests on estimated macro models
   and both are estimates. The power ratios are of standard cells only and
   do not rest on them.
 - The macros have LEF abstracts only. LVS takes them as their LEF pins.
+
+Release 1.2 (in work)
+---------------------
+
+Release 1.2 adds the cut flag, `CORE_STATUS[4]` (interface specification,
+Samples and Ring), as a functional ECO on pass9's routed database. It is
+not signed off: the ECO's sign-off fails on its own `nets_rerouted` goal
+(README). The figures below are pass9-eco's: `make eco-signoff
+VARIANT=pass9` with e6eded9's scripts on pass9's cached database.
+
+- Ports, pins, pin order, outline and placement are pass9's: the sign-off
+  `frozen` check passed on all of them, with no start cell moved. The LEF
+  view is therefore pass9's.
+- 20 cells are added (18 gates named `eco_cut_*`, and the flops
+  `u_regs.cut_event` and `u_regs.frame_cut_seen`), 9 dead gates are
+  removed and 7 cells take a faster threshold voltage. 65 nets changed.
+- `u_regs.cut_event` is on a leaf of the free `clk` tree;
+  `u_regs.frame_cut_seen` is behind the register gate `u_regs.u_icg`. The
+  flops behind clock gates stay at 97.85%.
+- Scan: `u_regs.cut_event` joins chain 8 (827 flops) and
+  `u_regs.frame_cut_seen` chain 10 (826). The shift simulation passed
+  through all 16 chains, 12,522 flops.
+- Timing: worst setup +14.3 ps and hold +4.5 ps over every mode and corner
+  (pass9: +14.0 and +4.6). The reset path to `dec_valid`, whose net gained
+  the new gates' loads, was taken faster by the eco-vt stage. The flag's
+  input path from `smp_sof` has at least 201 ps of setup and 22.5 ps of
+  hold slack at every corner (runs/eco_paths_pass9eco.txt).
+- Power: idle standard-cell power is 9.17% of full load, two-chain 57.95%
+  (pass9: 9.16% and 57.94%).

@@ -95,9 +95,16 @@ route runs again in a new session.
 - Sign-off's routing check on that result (the full run on d75f95f's
   scripts, build/signoff-pass9-eco) read 3 further Corner_Spacing markers
   on M3, each 18 nm across and 14 to 20 nm up, which the deck's straight
-  measure passes (22.8 nm and more). The router flags a corner closer
-  than 20 nm on both axes, so the check now takes that measure, which
-  holds the deck's too.
+  measure passes (22.8 nm and more). The router flags a corner when both
+  gaps are at most 20 nm, so the check now takes that measure, which holds
+  the deck's too.
+- With that measure the first route had 25 pairs, several of them on M2
+  at pin access points, where an obstruction had given shorts before. A
+  pair on M1 or M2 now releases the held net instead: it is routed with
+  the ECO's nets in the next attempt. On pass9 (e6eded9's scripts, 6
+  threads) the attempts read 25, 14, 1 and 0 pairs, all with 0 router
+  markers, in 5 to 6 minutes each; 35 obstructions on M3 and 1 released
+  net (`net6836`), so 56 nets were routed.
 
 Nets that fed a swept gate
 --------------------------
@@ -121,4 +128,36 @@ that lose the moved endpoints must lose their wires to them. The goal
 cannot be met by this patch, and stays as set: the miss is a finding of
 the ECO, and the sign-off of the ECO fails on it.
 
-RESULTS_PLACEHOLDER
+Result on pass9
+---------------
+
+pass9-eco: `make eco-function`, `eco-route`, `eco-finish` and `eco-signoff`
+on pass9's cached database with e6eded9's scripts (route at 6 threads,
+sign-off at 4), 2026-12-24.
+
+- Route: 55 ECO nets and 1 released net, 4 attempts (25, 14, 1 and 0
+  corner pairs, 0 router markers each), 35 obstructions on M3.
+- eco-vt: worst setup before it -23.23 ps with its own extraction, on the
+  reset path from `u_rst_core.sync` to `dec_valid` through net
+  `_023515_`, which gained the new gates' loads; 7 cells one threshold
+  voltage faster, after it +14.29 ps; hold +4.50 ps before and after.
+- Sign-off of cckd_eco.toml (excerpt runs/signoff_pass9eco_e6eded9.txt):
+  28 checks passed, `frozen` 7 of 7 (cells added 20, removed 9, resized
+  7, moved 0), `routing` 0 markers, `drc` on 85 of 425 windows and `lvs`
+  clean, `equiv` and `rtl` against the patched RTL, `slack` +14.3 ps setup
+  and +4.5 ps hold. It fails on the goal `nets_rerouted` (65, at most 47)
+  and on `record` (the run was not `--record`).
+- The flag's input path at each corner: runs/eco_paths_pass9eco.txt.
+- Own checks on pass9-eco: scan shift through 16 chains of 12,522 flops,
+  xcheck, MBIST with its fault, clock-gated share 97.85%, SLVT share
+  12.32%, utilisation 55.84%, idle and two-chain power 9.17% and 57.95%,
+  loop latency 9 cycles: all passed (build/signoff-pass9-eco-own).
+- Picture: runs/cckd_routed_pass9eco.png.
+
+Not done
+--------
+
+- The clean-checkout release run of 1.2 and the further DRC draws on the
+  ECO.
+- The route ran at 6 threads here (8 in the earlier attempts) and has
+  not run at make signoff's 12.

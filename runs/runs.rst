@@ -499,3 +499,13 @@ Area is standard-cell area from the stage's own report.
      - 0
      - 11,232
      - pass9.rst, signoff_pass9_8eb21b7.txt
+   * - pass9-eco, release 1.2 ECO (not signed off)
+     - 186f79d with eco/rtl.patch
+     - make eco-function, eco-route, eco-finish, eco-signoff on pass9's cached database with e6eded9's scripts: 20 cells added, 9 swept, 56 nets in the held route (4 attempts, 0 router markers), eco-vt 7 cells one VT faster; signoff cckd_eco.toml 28 checks passed, FAIL on the nets_rerouted goal (65 against 47); own checks passed
+     - +14.3 (every mode and corner)
+     - 0
+     - +4.5 (FF)
+     - 
+     - 0
+     - 11,234
+     - eco_route.rst, signoff_pass9eco_e6eded9.txt, eco_paths_pass9eco.txt

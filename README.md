@@ -36,36 +36,97 @@ before pass9 are in doc/releases.rst.
 **Release 1.2 is in work and not signed off.** It adds the sticky cut
 flag `CORE_STATUS[4]` (interface specification, Samples and Ring) as a
 functional ECO on release 1.1's routed database, with release 1.1's RTL
-(186f79d) and flow scripts (8eb21b7) unchanged. What has landed:
+(186f79d) and flow scripts (8eb21b7) unchanged. The ECO now routes: on
+pass9's cached database, `make eco-signoff VARIANT=pass9` with e6eded9's
+scripts (run pass9-eco) gave 28 of the ECO configuration's checks passed,
+`frozen` (7 of 7), `routing` (0 markers), `drc`, `lvs`, `equiv`, `rtl`,
+`slack`, `gatesim` and `mutants` among them, and SIGNOFF FAIL on one goal:
+`nets_rerouted` is 65 against the goal of 47, which was set from the
+edit's count before any routed run and left out the nets that the sweep
+deletes or cuts (runs/eco_route.rst). The goal stays as set, so 1.2 is
+not signed off. (`record` also fails there, because that run was not
+`--record`.) What has landed:
 
 - The RTL and testbench change as a patch (eco/rtl.patch, eco/tb.patch)
   that `make eco-src` applies to a copy in build/eco/src, and its own
   sign-off configuration signoff/cckd_eco.toml with the same limits, a
   `[frozen]` table on the base's final database and the ECO's own goals.
   `make ci-eco` (part of `make ci`) runs its lock, design and bench checks
-  on the patched copy: all passed (the `cut` run included).
+  on the patched copy.
 - The change's review (doc/design_review.rst, R29 to R36); its first
   finding moved the flag's set behind a register (`u_regs.cut_event`).
 - The testbench's `cut` run: a port-level sweep of a cut against a clearing
   write and a read of `CORE_STATUS`, out-of-mask cuts, MBIST and both
   resets. It fails on the base RTL and kills seven hand-made mutants of the
-  new logic.
+  new logic. The reference model has the flag too (model/cckd_model.py,
+  test_cut_flag, seen to fail on two hand-made faults).
 - `make eco-synth eco-plan eco-function`: the changed registers found by
-  function between the base and patched netlists, and 20 cells placed on a
-  copy of pass9's database with 9 swept (runs/eco_function.rst).
-- The cause of the router's markers on a read-back database: they come
-  from the check's tile seams, not from the routes (runs/route_readback.rst).
+  function between the base and patched netlists; 20 cells placed on a
+  copy of pass9's database where their pins reach free M2 tracks, 9 dead
+  gates swept (runs/eco_function.rst).
+- `make eco-route`, the held route (runs/eco_route.rst): the ECO's nets are
+  routed in a scratch database in which every other net is special
+  wiring that the router cannot rip up, and the routes are spliced back.
+  An own check of corner spacing against the held wiring, which the
+  router does not hold, adds obstructions or releases a held net between
+  attempts. On pass9: 56 nets routed in 4 attempts of 5 to 6 minutes,
+  0 router markers, 1 held net released.
+- `make eco-finish`: the base's eco-vt stage on the ECO database (7 cells
+  one threshold voltage faster; the ECO had taken the reset path to
+  `dec_valid` to -23.2 ps), then the flow's finishing stages and GDS.
+- `make eco-signoff`: the ECO configuration's run, the flag's input path at
+  each corner (`eco-paths`) and the own checks on the ECO database.
+- `make signoff` runs the base's sign-off (`signoff-base`, release 1.1's
+  recipe) and then `eco-signoff`.
 
-Open for 1.2: the net-only ECO route did not finish on its trial (a pass
-over every tile, 10 shorts, then a crash while writing pin access), and a
-plain incremental route of the 47 nets ended its first pass over every
-tile with 2,382 violations, 2,156 of them M1 and M2 spacing
-(runs/eco_function.rst). So the ECO has no routed database, no sign-off, no own checks and no views. The
-cause of pass8e's 2,219 M1 and M2 markers is not known. The three
-surviving mutants of the base got no killing test: a ring-reset check was
-added, and each survivor has a written argument that no port or bench
-figure can see it at the specified clocks (runs/survivors.rst). The reference model has no cut flag. The signoff mutants check has
-not been run on the patched copy.
+ECO figures on pass9-eco (e6eded9's scripts, cached pass9 base), against
+pass9 (1.1):
+
+| figure | 1.1 (pass9) | 1.2 ECO (pass9-eco) | source |
+|---|---|---|---|
+| cells added, removed, resized, moved | | 20, 9, 7, 0 (goals: 20 added, 0 moved) | signoff frozen |
+| nets rerouted | | 65 (goal 47: missed) | signoff frozen, goals |
+| setup, every mode and corner | +14.0 ps | +14.3 ps (before eco-vt, own extraction: -23.2) | signoff slack |
+| hold, every mode and corner | +4.6 ps | +4.5 ps | signoff slack |
+| smp_sof to its input register, setup and hold | | SS +348.9 / +49.9, TT +413.9 / +37.2, FF +443.0 / +22.5 ps | `make eco-paths` |
+| input register to `u_regs.cut_event`, setup and hold | | SS +201.2 / +122.9, TT +438.3 / +77.7, FF +572.8 / +49.2 ps | `make eco-paths` |
+| clock skew, port skew | | 85.4 ps, 54.3 ps | signoff clocks |
+| synthesised cells (patched RTL) | 71,361 | 71,003 | signoff size |
+| scan shift through all 16 chains | 12,520 flops | pass, 12,522 flops (chain 8: 827, chain 10: 826) | `make scan-shift` |
+| control outputs known after a minimum reset | none unknown | none unknown | `make xcheck` |
+| MBIST on the netlist, injected fault | pass, found | pass, found | `make mbist-netlist` |
+| flops behind clock gates | 97.85% | 97.85% | `make cg-share` |
+| SLVT share of cells | 12.31% | 12.32% | `make vt-share` |
+| utilisation of the notched core | 55.83% | 55.84% | `make utilisation` |
+| idle and two-chain standard-cell power | 9.16%, 57.94% | 9.17%, 57.95% | `make power-ratios` |
+| loop latency, clock-tree slews | 9 cycles, pass | 9 cycles, pass | `make loop-latency`, `clock-tree` |
+
+Open for 1.2:
+
+- The ECO's sign-off fails on its `nets_rerouted` goal (65 against 47),
+  as above. The patch cannot meet it: without the sweep the figure would
+  be 49.
+- The release run (`make signoff` from a clean checkout, then `--release`
+  on both configurations), the record, the views' record and the tag v1.2
+  are not done. A clean-checkout run was started on 462f0c2; its ECO part
+  has the scripts before the corner measure and the released nets were
+  fixed, so it does not stand for 1.2 (see below).
+- Only `frozen`'s figures and the checks above have run on the ECO; the
+  ECO's DRC covered 85 of 425 windows, with no further draws.
+- eco-function copies the base's 6_final.odb into the ECO variant's folder
+  under the name the finishing stage writes: a rerun of eco-function alone
+  puts the base database back there (a views check on pass9-eco read the
+  base netlist so once). In one `make` the order is right.
+- Duplicate code: the shape walks of eco_route_held.tcl (twice),
+  eco_function.tcl and eco_route_nets.tcl (the first attempt, kept as
+  record) share 6 to 8 lines each.
+- The three surviving mutants of the base got no killing test: a
+  ring-reset check was added, and each survivor has a written argument
+  that no port or bench figure can see it at the specified clocks
+  (runs/survivors.rst). The ECO's mutants run on the patched copy
+  reported survivors 8 and 110 and passed its bars.
+- The interface text's claim that a ring read sees the flag at line rate
+  rests on cycle reasoning, not on a measurement.
 
 Open for 1.1, with the reason:
 
@@ -144,9 +205,10 @@ Test command: `make ci`
 | `make bench` | every testbench run on the RTL with Verilator |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the ORFS stages at LANES = 7 in build/flow |
 | `make eco` | the ECO on the routed database without a new route (`eco-vt`: threshold-voltage swaps and buffers resized under their own vias); with ECO_ROUTE=1 first the repair with its route in steps (`eco-run`, off) |
-| `make signoff` | the flow to GDS with the ECO, the whole `signoff` run (SIGNOFF_ARGS, e.g. `--record`), and the own checks and views |
+| `make signoff` | the base: the flow to GDS with the ECO, the whole `signoff` run (SIGNOFF_ARGS, e.g. `--record`), and the own checks and views (`signoff-base`); then the 1.2 ECO (`eco-signoff`) |
 | `make ci-eco` | applies the 1.2 patch to a copy and runs the ECO configuration's lock, design and bench checks on it |
 | `make eco-synth eco-plan eco-function` | the patched RTL's synthesis, the changed registers and the ECO edit on the base's final database (VARIANT names the base) |
+| `make eco-route`, `eco-finish`, `eco-signoff` | the held route of the ECO's nets, the eco-vt and finishing stages on the ECO database, and its sign-off with the flag path (`eco-paths`) and the own checks |
 | `make ci` | the function checks of `signoff`, the model's tests, and the flow through detailed placement with `signoff run --early` and the floorplan and scan checks |
 | `make scan-shift`, `xcheck`, `mbist-netlist` | gate-level simulations of the scan chains, the reset and MBIST |
 | `make cg-share`, `vt-share`, `utilisation`, `power-ratios`, `power-groups`, `loop-latency`, `clock-tree` | the project's own measurements |
