@@ -439,3 +439,7 @@ VARIANT=pass9` with e6eded9's scripts on pass9's cached database.
   hold slack at every corner (runs/eco_paths_pass9eco.txt).
 - Power: idle standard-cell power is 9.17% of full load, two-chain 57.95%
   (pass9: 9.16% and 57.94%).
+- Views: `make views views-check` on pass9-eco passed: the LEF has 171
+  signal pins for 171 ports, the six models 173 pins each, and the
+  netlist with the SS SPEF gave a worst setup slack of 14.29 ps, equal to
+  sign-off's.

@@ -100,6 +100,7 @@ pass9 (1.1):
 | utilisation of the notched core | 55.83% | 55.84% | `make utilisation` |
 | idle and two-chain standard-cell power | 9.16%, 57.94% | 9.17%, 57.95% | `make power-ratios` |
 | loop latency, clock-tree slews | 9 cycles, pass | 9 cycles, pass | `make loop-latency`, `clock-tree` |
+| hand-off views read back | 171 pins, 6 models, setup 14.04 ps | pass: LEF 171 signal pins, 6 models, setup 14.29 ps against sign-off's 14.29, port paths within 0.001 ps of the reference pins | `make views views-check` |
 
 Open for 1.2:
 
@@ -116,7 +117,8 @@ Open for 1.2:
 - eco-function copies the base's 6_final.odb into the ECO variant's folder
   under the name the finishing stage writes: a rerun of eco-function alone
   puts the base database back there (a views check on pass9-eco read the
-  base netlist so once). In one `make` the order is right.
+  base netlist so once and failed; rerun after eco-finish, it passed). In
+  one `make` the order is right.
 - Duplicate code: the shape walks of eco_route_held.tcl (twice),
   eco_function.tcl and eco_route_nets.tcl (the first attempt, kept as
   record) share 6 to 8 lines each.
@@ -192,9 +194,10 @@ doc/releases.rst.
 The run history, with each pass's figures and what decided it, is in
 runs/ (runs.rst has the table).
 
-CI (`.ci/run` on a clean clone of 5fdc8c7, empty HOME, 8 threads) passed
-in 10 minutes, with the patched copy's checks (`make ci-eco`) beside the
-base's. On 0c2b67b, the commit tagged v1.1, it passed in 10 minutes.
+CI (`.ci/run` on a clean clone of bd7f8a9, empty HOME, 4 threads, beside
+a flow run at 12 threads) passed in 13 minutes, with the patched copy's
+checks (`make ci-eco`) and the model's cut-flag test. On 0c2b67b, the
+commit tagged v1.1, it passed in 10 minutes.
 
 ## Building
 
