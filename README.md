@@ -107,11 +107,15 @@ Open for 1.2:
 - The ECO's sign-off fails on its `nets_rerouted` goal (65 against 47),
   as above. The patch cannot meet it: without the sweep the figure would
   be 49.
-- The release run (`make signoff` from a clean checkout, then `--release`
-  on both configurations), the record, the views' record and the tag v1.2
-  are not done. A clean-checkout run was started on 462f0c2; its ECO part
-  has the scripts before the corner measure and the released nets were
-  fixed, so it does not stand for 1.2 (see below).
+- The release run of 1.2 (`make signoff` from a clean checkout, then
+  `--release` on both configurations), its record and the tag v1.2 are
+  not done. `make signoff VARIANT=pass10 NUM_CORES=12 SIGNOFF_ARGS=--record`
+  on a clean clone of 462f0c2 finished its base part: SIGNOFF PASS on
+  signoff/cckd.toml (28 checks) with all 134 figures equal to pass9's and
+  the same final netlist, and every own check and the views passed
+  (excerpt runs/signoff_pass10_462f0c2.txt). Its ECO part was stopped,
+  because 462f0c2's route had neither the router's corner measure nor the
+  released nets, so the ECO has no clean-checkout run.
 - Only `frozen`'s figures and the checks above have run on the ECO; the
   ECO's DRC covered 85 of 425 windows, with no further draws.
 - eco-function copies the base's 6_final.odb into the ECO variant's folder
