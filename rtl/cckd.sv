@@ -39,12 +39,15 @@ module cckd
 
   // RESETS
   logic rst;
+  logic port_rst;
   logic ring_rst;
+  logic ring_port_rst;
 
   cckd_rst_sync u_rst_core (
     .clk       (clk),
     .rst_n_pin (rst_n),
     .test_mode (test_mode),
+    .port_rst  (port_rst),
     .rst       (rst)
   );
 
@@ -52,6 +55,7 @@ module cckd
     .clk       (ring_clk),
     .rst_n_pin (ring_rst_n),
     .test_mode (test_mode),
+    .port_rst  (ring_port_rst),
     .rst       (ring_rst)
   );
 
@@ -84,6 +88,7 @@ module cckd
   cckd_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
+    .ring_port_rst  (ring_port_rst),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
@@ -218,6 +223,7 @@ module cckd
   cckd_in u_in (
     .clk         (clk),
     .rst         (rst),
+    .port_rst    (port_rst),
     .scan_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_ready   (smp_ready),
@@ -284,6 +290,7 @@ module cckd
   cckd_cof u_cof (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (port_rst),
     .scan_en      (scan_en),
     .cof_valid    (cof_valid),
     .cof_ready    (cof_ready),
@@ -520,6 +527,7 @@ module cckd
     .clk               (clk),
     .gated_clk         (datapath_clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .lane_score        (lane_score),
     .lane_quadrant     (lane_quadrant),
     .compare_start     (compare_start),

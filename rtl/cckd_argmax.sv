@@ -7,6 +7,7 @@ module cckd_argmax
   input  logic                                    clk,
   input  logic                                    gated_clk,
   input  logic                                    rst,
+  input  logic                                    port_rst,   // one edge ahead of rst, and with it to its end
   // lane results of the pass that just ended
   input  logic [LANES-1:0][SCORE_WIDTH-1:0]       lane_score,
   input  logic [LANES-1:0][1:0]                   lane_quadrant,
@@ -181,8 +182,8 @@ module cckd_argmax
     end
   end
 
-  // Low from the edge at which the reset arrives, one cycle before the register clears.
-  assign dec_valid = not_empty && !rst;
+  // Low from the edge at which the port closes, two cycles before the register clears.
+  assign dec_valid = not_empty && !port_rst;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     always_ff @(posedge clk) begin

@@ -2,6 +2,7 @@
 module cckd_cof (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,             // one edge ahead of rst, and with it to its end
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,              // no gate of its own; kept for the common port set
   /* verilator lint_on UNUSEDSIGNAL */
@@ -33,11 +34,12 @@ module cckd_cof (
 
   // The ready falls on the edge that takes a sof sample, before frame_active
   // can, so a write in that cycle is the last one of the load. The register
-  // still shows ready in the first cycle of reset, so the reset masks it there.
+  // still shows ready in the first cycles of reset, so the port's reset masks
+  // it from the edge at which the port closes.
   always_ff @(posedge clk)
     ready <= ~rst & ~frame_active & ~sof_accept & ~hold;
 
-  assign cof_ready = ready & ~rst;
+  assign cof_ready = ready & ~port_rst;
   assign accept = cof_valid & cof_ready;
 
   // NOTCH STAGE

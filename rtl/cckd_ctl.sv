@@ -352,10 +352,20 @@ module cckd_ctl
 
   cckd_check_start u_check_start (.clk, .rst, .checks_on);
 
+  // Edges since the last edge in reset, up to the window's length
+  bit [3:0] since_reset = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      since_reset <= 4'd0;
+    else if (since_reset != 4'd11)
+      since_reset <= since_reset + 4'd1;
+  end
+
   /* verilator lint_off TICKCOUNT */
-  // The window reaches 11 cycles back, so it opens 11 cycles after the checks do
+  // The window reaches 11 cycles back, so it opens only once all 11 lie after the last reset
   assert property (@(posedge clk) disable iff (rst || !checks_on)
-    !($past(loop_armed, 11) && $past(checks_on, 11)) ||
+    !($past(loop_armed, 11) && (since_reset == 4'd11)) ||
     (lane_first || $past(lane_first, 1) || $past(lane_first, 2) || $past(lane_first, 3) || $past(lane_first, 4)
      || $past(lane_first, 5) || $past(lane_first, 6) || $past(lane_first, 7) || $past(lane_first, 8)
      || $past(lane_first, 9) || $past(lane_first, 10)));

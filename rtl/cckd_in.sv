@@ -2,6 +2,7 @@
 module cckd_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,             // one edge ahead of rst, and with it to its end
   input  logic        scan_en,
 
   // SAMPLE PORT
@@ -59,9 +60,9 @@ module cckd_in (
   logic    spare_load;
   logic    take;
 
-  // The register still shows ready in the first cycle of reset, so the
-  // synchronised reset masks it there.
-  assign smp_ready = ready & ~rst;
+  // The register still shows ready in the first cycles of reset, so the
+  // port's reset masks it from the edge at which the port closes.
+  assign smp_ready = ready & ~port_rst;
   assign port_word = {cfg_mask, cfg_shift, smp_eof, smp_sof, smp_chain, smp_i, smp_q};
   assign accept = smp_valid & smp_ready;
   assign sof_accept = accept & smp_sof;

@@ -2,6 +2,7 @@
 module cckd_ring (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        ring_port_rst,        // one edge ahead of ring_rst, and with it to its end
   input  logic        scan_en,
 
   input  logic        ring_in_valid,
@@ -142,8 +143,9 @@ module cckd_ring (
   // RECEIVE
   // Bytes from a request's last byte to its response's last byte are dropped.
   assign rx_busy   = rx_done | waiting | tx_valid;
-  assign byte_take = ring_in_valid & ~rx_busy;
-  assign byte_drop = ring_in_valid & rx_busy;
+  // From the edge at which the port closes, every byte is lost with the reset.
+  assign byte_take = ring_in_valid & ~ring_port_rst & ~rx_busy;
+  assign byte_drop = ring_in_valid & ~ring_port_rst & rx_busy;
 
   always_ff @(posedge gclk) begin
     if (ring_rst) begin
@@ -256,8 +258,8 @@ module cckd_ring (
     end
   end
 
-  // The register is still high in the first cycle of a ring reset
-  assign ring_out_valid = tx_valid & ~ring_rst;
+  // The register is still high in the first cycles of a ring reset
+  assign ring_out_valid = tx_valid & ~ring_port_rst;
   assign ring_out_data  = tx_shift[7:0];
 
   // ASSERTIONS
