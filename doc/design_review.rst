@@ -22,7 +22,8 @@ interface specification, the plan and the RTL. R21 to R25 hold its result,
 one row for each change. The floorplan that moved the codeword macros to
 the south edge (runs, routability) was reviewed in the same way, given only
 the requirements and that floorplan with its placed and globally routed
-database. R26 to R28 hold its findings.
+database. R26 to R28 hold its findings. R37 and R38 were found after
+release 1.1 by a port-level probe of resets in mid-traffic.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +404,22 @@ are the `cut` run of the patch's testbench, which uses the ports only.
      - Each joins the chain of the nearest flop of its own clock group, and
        the scan shift simulation traces the chains from the netlist.
      - scan shift simulation on the ECO netlist
+   * - R37
+     - The readies, `dec_valid` and `ring_out_valid` fell with the
+       synchronised reset, on the edge at which the registers started to
+       clear. A coefficient write taken on the second edge after `rst_n`
+       fell never reached its store, and a `smp_sof` taken there opened no
+       frame.
+     - serious
+     - The settled stage closes the ports at the third edge, and a third
+       flop delays the registers' clear to the fourth. The first stage
+       still feeds only the second.
+     - bench `reset_edge` and `ring_reset_edge` runs
+   * - R38
+     - The decision-loop assertion looked 11 cycles back, so after a core
+       reset shorter than that it saw a loop armed before the reset and
+       fired.
+     - minor
+     - The window opens only once 11 edges have passed since the last
+       edge in reset.
+     - bench `reset_decision` run

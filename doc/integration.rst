@@ -165,6 +165,9 @@ reset           domain      held low                         after the pin rises
 - Both resets follow the interface specification, section Resets. Each
   passes a two-flop synchroniser, and every register behind it resets
   synchronously, so each clock must run while its reset is low.
+- Each domain's ports close on the third edge of its clock after the pin
+  falls. A transfer taken before that completes, and its registers clear
+  from the fourth edge.
 - The resets need no order. Either may be asserted alone, in mid-traffic
   too, and its release needs no timing against the clocks. At power-up
   both are held low with both clocks running.

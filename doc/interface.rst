@@ -103,15 +103,18 @@ Resets
 ------
 
 `rst_n` and `ring_rst_n` are asynchronous and must stay low for at least
-four cycles of their own clock. Each passes a two-flop synchroniser. The
-logic behind it is in reset from the second rising edge after the pin
-falls to the second rising edge after the pin rises. The registers clear
-on the edges in between, and from the first of these edges to the last the
-readies, `dec_valid` and `ring_out_valid` are low, so no transfer is taken
-or offered. A reset acts on its own domain only.
+four cycles of their own clock. Each passes a two-flop synchroniser. We
+call the rising edges of the domain's clock after the pin falls E1, E2 and
+so on, and those after it rises R1, R2. The domain's ports close at E3.
+From E3 to R2 the readies, `dec_valid` and `ring_out_valid` are low and
+ring bytes are dropped, so no transfer is taken or offered. The logic
+behind the ports is in reset from E4 to R2, and its registers clear on
+these edges. A transfer taken at E2 or before completes ahead of the clear.
+A coefficient write lands in its store, and a sample joins the frame in
+progress, which the reset then cuts like any other (a `smp_sof` taken at
+E2 opens a frame that the reset ends). A reset acts on its own domain only.
 
-While the core is in reset, `smp_ready`, `cof_ready` and `dec_valid` are
-low. The core reset clears the input framing, the transform, the passes,
+The core reset clears the input framing, the transform, the passes,
 the decision FIFO, the counters and the core registers. It keeps the
 codeword, tail and energy stores, which need no reload. Samples that arrive
 after a core reset are accepted and dropped until one with `smp_sof` set

@@ -73,11 +73,12 @@ spectrum buffer (`u_yb`)      `fakeregfile_64x64`, 1R1W, two banks              
 `cckd_regs` (`u_regs`)        core registers, core half of the handshake                      91
 `cckd_count` (`u_count`)      access and decision counters in `clk`                           64
 `cckd_mbist` (`u_mbist`)      March C- on all nine macros, select register, settling hold     36
-`cckd_rst_sync` (two)         reset synchronisers `u_rst_core`, `u_rst_ring`                  4
+`cckd_rst_sync` (two)         reset synchronisers `u_rst_core`, `u_rst_ring`                  6
 ============================  ==============================================================  ==========
 
 The flops are those of the 7-lane synthesis of commit b62c013, with 10 more
-at the top level. The later reset fixes add a 5-bit counter to `cckd_regs`.
+at the top level. The later reset fixes add a 5-bit counter to `cckd_regs`
+and a third flop to each reset synchroniser.
 Each bin passes the following steps, numbered as in the decision loop.
 
 =====  ==============================================================  ===========
@@ -267,12 +268,17 @@ at SS and FF, and the typical-only macros take twice the cells' 5% derate.
 
 Resets:
 
-- `rst_n` and `ring_rst_n` pass two-flop synchronisers without reset. Every
-  other flop resets synchronously or not at all, and every clock-gate
-  enable is ORed with its domain's reset (design review R5).
+- `rst_n` and `ring_rst_n` pass two-flop synchronisers without reset. The
+  settled second stage gives the port reset, and a third flop behind it
+  delays the logic's reset by one edge on entry only, so that a transfer
+  taken on the last edge before the ports close can still land (design
+  review R37). Every other flop resets synchronously or not at all, and
+  every clock-gate enable is ORed with its domain's reset (design review
+  R5).
 - `smp_ready`, `cof_ready`, `dec_valid` and `ring_out_valid` are their
-  registers ANDed with the synchronised reset, because a register still
-  shows its old value in the first cycle of reset. `dec_eof` is ANDed with
+  registers ANDed with the port reset, because a register still shows its
+  old value in the first cycles of reset. The ring's byte take is gated
+  the same way. `dec_eof` is ANDed with
   `dec_valid`, because the FIFO entries have no reset.
 - With `test_mode` at 1 the synchronisers are bypassed, so both resets
   follow their pins in scan capture.
