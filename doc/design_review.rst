@@ -191,9 +191,10 @@ release 1.1 by a port-level probe of resets in mid-traffic.
        a change a macro could take a mix of functional and MBIST inputs and
        write a wrong row.
      - serious
-     - Every macro enable, `smp_ready` and `cof_ready` low for 10 cycles
-       after each change of the select, and the select's paths timed in
-       shift at 10 ns.
+     - Every macro enable low for 10 cycles after each change of the
+       select, `smp_ready` and `cof_ready` low from the start until 11
+       cycles after the end, and the select's paths timed in shift at
+       10 ns.
      - sign-off timing in shift, ring run (readies low around MBIST),
        mbist-netlist target. On the routed pass3 database with extracted
        parasitics, the 674 endpoints behind the select have 9.01 ns of

@@ -236,7 +236,7 @@ five request bytes (`H D0 D1 D2 D3`, `H = {write, addr[6:0]}`), then 1 to
 3. Read `MBIST_CTRL` (header 0x41) until done (`[1]`) is set and running
    (`[0]`) is clear. MBIST ends within 3,000 `clk` cycles (3 us, 300
    `ring_clk` cycles). `smp_ready` and `cof_ready` stay low from the start
-   until 10 cycles after the end.
+   until 11 cycles after the end.
 4. Read the fail flags in `[12:4]`: bits 4 to 7 for codeword macros 0 to
    3, bits 8 to 11 for tail macros 0 to 3 and bit 12 for the spectrum
    buffer. A set bit means that macro read a wrong value.

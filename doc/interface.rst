@@ -116,15 +116,21 @@ E2 opens a frame that the reset ends). A reset acts on its own domain only.
 
 The core reset clears the input framing, the transform, the passes,
 the decision FIFO, the counters and the core registers. It keeps the
-codeword, tail and energy stores, which need no reload. Samples that arrive
-after a core reset are accepted and dropped until one with `smp_sof` set
-arrives, so that a source which was not reset cannot misalign the next
-frame.
+codeword, tail and energy stores. The energies need no reload, and the
+codeword and tail stores need none unless MBIST has started since they
+were written. Samples that arrive after a core reset are accepted and
+dropped until one with `smp_sof` set arrives, so the rest of a frame that
+the reset cut cannot misalign the next frame.
+
+The core reset returns `FRAME_CFG` to 0x0F. A source that was not reset
+must not start a frame for another chain set until `FRAME_CFG` has been
+written again. Such a frame stalls the input until the next core reset.
 
 While the ring is in reset, `ring_out_valid` is low and ring bytes are
 dropped. A ring byte is accepted from the third rising edge of `ring_clk`
 after `ring_rst_n` rises. The ring reset clears the ring node and the ring
-registers, and aborts a packet in progress without a response.
+registers, and aborts a packet in progress, request or response,
+without completing it.
 
 Ring requests to core registers cross on a toggle handshake, which either
 reset clears in both domains. A core reset of any length reaches the ring
@@ -135,6 +141,10 @@ whose last request byte arrives while the core is in reset, or while the
 handshake is still leaving reset (up to 12 `ring_clk` cycles after `rst_n`
 rises), is refused. A ring reset during a core-register access may let the
 access take effect in the core or not, and no response is sent.
+
+`ring_clk` may stop between ring accesses while `ring_rst_n` is high. If a
+core reset came meanwhile, core-register accesses may be refused for up to
+12 `ring_clk` cycles after `ring_clk` runs again.
 
 Samples
 -------
@@ -168,20 +178,23 @@ input then stalls and cannot recover).
   of the mask that the new sample latches. A `smp_sof` right after another
   one is a cut too. The first `smp_sof` after a core reset, and one that
   arrives after the last symbol has closed, are not. Samples are framed in
-  their order of arrival, so the flag is set a few cycles after the cut is
+  their order of arrival, so the flag is set 2 cycles after the cut is
   accepted, later by every cycle that the sample waits for a free bank. At
   line rate a ring read whose last byte arrives after the cut returns the
   flag set, because a request reaches the core more than 13 ns after its
   last byte. Writing 1 to bit 4 clears it, and the core reset clears it. Note
-  that `CORE_STATUS[0]` stays 1 until the last decision of a frame is out,
-  so a `smp_sof` that arrives after the last symbol has closed reads
+  that `CORE_STATUS[0]` stays 1 while the frame is active (Coefficients),
+  so a `smp_sof` that arrives after the last symbol has closed can read
   `[0]` at 1 and does not set `[4]`.
 
-`smp_ready` is low in core reset and for 10 cycles after it, while MBIST
-runs and for 10 cycles after MBIST starts and ends. Otherwise it is low only while a chain's next sample
-has no free buffer, which needs samples faster than line rate. At line rate
-(64 samples per 727 cycles, in any pattern) `smp_ready` is never low
-outside reset and MBIST.
+`smp_ready` is low in core reset and for 11 cycles after it, so the first
+sample can be taken on the 12th edge after R2. It is also low while MBIST
+runs and for 11 cycles after it ends. Otherwise it is low only while a
+chain's next sample has no free buffer, which needs samples faster than
+line rate or `dec_ready` held low (Decisions). At line rate, with
+`dec_ready` high, `smp_ready` is never low outside reset and MBIST. Line
+rate is 64 samples per 727 cycles in all, whatever the mask, in any
+pattern.
 
 Decision arithmetic
 -------------------
@@ -330,15 +343,24 @@ A spectrum or tail row holds the four bins `k = 4 k[3:2] + i`, `i` = 0 to
 `cof_data[16i+15:16i+8]`. An energy write takes `cof_data[23:0]`. A write
 to store 3 is accepted and does nothing.
 
-`cof_ready` is low in core reset and for 10 cycles after it, while a frame
-is active, while MBIST runs and for 10 cycles after MBIST starts and ends. A frame is active from the
-cycle after its `smp_sof` sample is accepted until its last decision has
-entered the FIFO and the tail read that follows it has ended (a few
-cycles). Coefficients are therefore written between frames, and a
+`cof_ready` is low in core reset and for 11 cycles after it, while a frame
+is active, while MBIST runs and for 11 cycles after it ends. A frame is
+active from the cycle after its `smp_sof` sample is accepted until its
+last decision has entered the FIFO and the tail read that follows it has
+ended. With the FIFO empty before it, `cof_ready` rises 5 cycles after
+`dec_valid` rises with the frame's last decision, at every mask and at 7
+and 10 lanes. Coefficients are therefore written between frames, and a
 frame that starts while the previous one is active uses the same
 coefficients. A write accepted in the same cycle as a `smp_sof` sample
 completes before that frame's first correlation, so the frame uses it.
 `cof_ready` is high at all other times, so writes stream at one per cycle.
+
+A frame that gets no `smp_eof` stays active until a later `smp_sof` cuts
+it, and the frame that cuts it is then active with the same coefficients.
+After an abandoned frame the next packet's coefficients therefore cannot
+be written during its header. A source that abandons a frame ends its
+current symbol with `smp_eof`, so that the frame ends and `cof_ready`
+rises.
 
 Ring
 ----
@@ -356,7 +378,8 @@ also when the write is busy or goes to a read-only register, which keeps
 its value and answers done.
 The response starts 1 to 16 `ring_clk` cycles after the request's last
 byte. Bytes that arrive from a request's last byte until the last byte of
-its response are dropped and set `RING_STATUS.overrun`.
+its response, that edge included, are dropped and set
+`RING_STATUS.overrun`.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +389,7 @@ its response are dropped and set `RING_STATUS.overrun`.
    * - 0x00
      - done
    * - 0x01
-     - refused: core register while the core is in reset; nothing changed, `D` is 0
+     - refused: any address from 0x40 to 0x7F while the core is in reset or its handshake is leaving reset; nothing changed, `D` is 0
    * - 0x02
      - busy: MBIST start while not idle; nothing changed
    * - 0x03
@@ -392,7 +415,7 @@ domain. Unlisted fields read 0 and ignore writes.
      - `RING_STATUS`
      - R, W1C
      - 0
-     - `[0]` core in reset (live), `[1]` refused (sticky), `[2]` overrun (sticky)
+     - `[0]` core in reset: 1 while a core-register access would be refused (Resets), `[1]` refused (sticky), `[2]` overrun (sticky)
    * - 0x02
      - `RING_SCRATCH`
      - RW
@@ -425,7 +448,10 @@ domain. Unlisted fields read 0 and ignore writes.
      - `[0]` frame active, `[3:1]` decisions in the FIFO, `[4]` cut (sticky, release 1.2)
 
 A read of a core register returns its value at the moment the request
-reaches the core. `FRAME_CFG` takes effect at the next `smp_sof`, so a
+reaches the core. A write takes effect at that moment too. A `smp_sof`
+latches `FRAME_CFG` as it is at the edge that accepts it, so a `smp_sof`
+between a write's last byte and its response may latch the old or the new
+value. `FRAME_CFG` takes effect at the next `smp_sof`, so a
 write in mid-frame changes nothing in that frame.
 
 **Access counter.** Every cycle, `ACCESS_COUNT` adds the number of macro
@@ -444,19 +470,27 @@ MBIST
 
 Writing 1 to `MBIST_CTRL[0]` starts MBIST when the core is idle: no frame
 active, `smp_valid` and `cof_valid` low and no coefficient write in
-flight. Otherwise the
-response is busy (0x02) and nothing changes. MBIST takes the macros from
-the datapath, runs March C- on all nine at once at core speed and hands
-them back. It ends within 3,000 `clk` cycles. `smp_ready` and `cof_ready`
-stay low from the start until 10 cycles after the end, and every macro
-enable is low for 10 cycles after each change of the MBIST select.
+flight (one taken in the 2 `clk` cycles before the start reaches the
+core). Otherwise the response is busy (0x02) and nothing changes. A start
+while MBIST runs, or in the 10 cycles after it ends, answers busy (0x02)
+and changes nothing.
+
+MBIST takes the macros from the datapath, runs March C- on all nine at
+once at core speed and hands them back. It ends within 3,000 `clk` cycles.
+`smp_ready` and `cof_ready` fall on the edge at which the start reaches
+the core and stay low until 11 cycles after the end, the edge at which
+running clears. Every macro enable is low for 10 cycles after each change
+of the MBIST select.
 
 At the start, `MBIST_CTRL` sets running and reload request and clears done
 and the fail flags. At the end it clears running and sets done, with a fail
 flag for each macro that read a wrong value: bits 4 to 7 for codeword
 macros 0 to 3, 8 to 11 for tail macros 0 to 3 and 12 for the spectrum
 buffer. The codeword and tail contents are lost, so the reload request
-stays set until written as 1 to `MBIST_CTRL[2]`. Energies are kept.
+stays set until written as 1 to `MBIST_CTRL[2]`. Energies are kept. A
+write of 5 starts MBIST and leaves the reload request set. A clear written
+while MBIST runs clears the request although the run goes on, so it is
+written only after done. A core reset clears the reload request too.
 
 Where requests meet
 -------------------
@@ -472,6 +506,8 @@ Where requests meet
      - not possible, `cof_ready` is low
    * - MBIST start during a frame, a coefficient load or with a sample offered
      - refused with busy (0x02)
+   * - MBIST start while MBIST runs or in the 10 cycles after it ends
+     - refused with busy (0x02), nothing changed
    * - samples or coefficient writes during MBIST
      - not possible, both readies are low
    * - `FRAME_CFG` write in mid-frame
@@ -479,9 +515,12 @@ Where requests meet
    * - ring access to a core register in core reset
      - refused (0x01), `RING_STATUS.refused` set
    * - two ring requests overlapping
-     - the second one's bytes are dropped, `RING_STATUS.overrun` set
-   * - `ACCESS_COUNT` clear and a counted access in one cycle
-     - the count restarts from that cycle's accesses
+     - The bytes that arrive in the first one's window are dropped and set
+       `RING_STATUS.overrun`. A request starts only after the previous
+       response's last byte. One that straddles the end of the window
+       leaves the node misframed until a ring reset.
+   * - `ACCESS_COUNT` or `DECISION_COUNT` clear and a counted event in one cycle
+     - the count restarts from that cycle's events
    * - `dec_ready` low for more than four symbols
      - passes stop, then `smp_ready` falls; no decision is lost
    * - a cut and a write of 1 to `CORE_STATUS[4]` on one core edge (1.2)

@@ -300,9 +300,10 @@ Resets, allows.
 
 The MBIST select is constant in both 1 ns modes. Every macro enable is low
 for 10 cycles after each change of the select, and both readies from the
-start until 10 cycles after the end (design review R19). Ten cycles equal
-the 10 ns shift period in which the select's paths to about 670 macro
-inputs are timed. A run keeps the readies low for 2,582 cycles.
+start until 11 cycles after the end, because their registers follow the
+window one edge later (design review R19). The 10 cycles of the window
+equal the 10 ns shift period in which the select's paths to about 670
+macro inputs are timed. A run keeps the readies low for 2,582 cycles.
 
 The clock tree is built from the RTL gates out. The gates of `clk` (block,
 chain and lane gates) stand as a trunk at the centre of the registers, fed
