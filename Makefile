@@ -7,7 +7,6 @@ endif
 -include scripts/metrics.mk
 -include scripts/selftest.mk
 -include scripts/views.mk
--include eco/eco.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 DEFAULT_LANES = 7
@@ -199,14 +198,7 @@ SIGNOFF_DIR        = build/signoff-$(VARIANT)
 # --record for the run whose figures the README gives
 SIGNOFF_ARGS      ?=
 
-# Release 1.2: the base as release 1.1 built it, then its functional ECO
-# (eco/eco.mk) with the ECO's own sign-off. Both run, and the target fails
-# afterwards if either did.
-signoff:
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-base || failed=1; \
-	$(MAKE) --no-print-directory eco-signoff ECO_BASE=$(VARIANT) || failed=1; \
-	exit $$failed
+signoff: signoff-base
 
 signoff-base: final
 	@mkdir -p $(SIGNOFF_DIR)-own
@@ -249,7 +241,7 @@ PYTHON ?= /usr/bin/python3
 .PHONY: ci ci-function ci-layout ci-model
 
 ci:
-	$(MAKE) -j 4 ci-function ci-layout ci-model ci-eco
+	$(MAKE) -j 4 ci-function ci-layout ci-model
 
 ci-model:
 	$(PYTHON) model/test_model.py
