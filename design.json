@@ -71,7 +71,10 @@
       "+test=b2b",
       "+test=echo",
       "+test=mix",
-      "+test=line_rate"
+      "+test=line_rate",
+      "+test=reset_edge",
+      "+test=ring_reset_edge",
+      "+test=reset_decision"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module cckd_tb;
+module cckd_tb #(
+  parameter int LANES = 7
+);
 
   // REGISTER MAP
 
@@ -33,6 +35,8 @@ module cckd_tb;
   localparam int SKEW_LIMIT = 32;               // lead of a chain that has completed the next symbol
   localparam int HANDSHAKE_SETTLE = 14;         // ring cycles after rst_n rises, past the 12 that may refuse
   localparam int IDLE_CYCLES = 10000;
+  localparam int RESET_AHEAD_FIRST = 1;         // E1 before the first decision of a one-chain frame
+  localparam int RESET_AHEAD_LAST = 11;
 
   // CASE FILE LAYOUT
 
@@ -134,7 +138,7 @@ module cckd_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  cckd dut (
+  cckd #(.LANES(LANES)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_valid      (smp_valid),
@@ -1045,6 +1049,105 @@ module cckd_tb;
     ring_read_expect(DECISION_COUNT, decisions, {what, ": DECISION_COUNT"});
   endtask
 
+  // RESET EDGES
+
+  // E1 of the core reset, planned before anything is offered so that a transfer taken ahead of the
+  // fall is already placed against it
+  longint reset_first_edge = -16;
+
+  // Returns on the falling edge before the given rising edge, so that a drive point after it
+  // reaches the design on the edge after that one
+  task automatic clk_sample_before(input longint edge_index);
+    do clk_sample_point(); while (cycle < edge_index);
+    if (cycle != edge_index)
+      fail($sformatf("bench timing: reached edge %0d, planned %0d", cycle, edge_index));
+  endtask
+
+  task automatic ring_sample_before(input longint edge_index);
+    do ring_sample_point(); while (ring_cycle < edge_index);
+    if (ring_cycle != edge_index)
+      fail($sformatf("bench timing: reached ring edge %0d, planned %0d", ring_cycle, edge_index));
+  endtask
+
+  // ENERGY STORE MODEL
+
+  // Every energy write that the port takes goes into this copy. With every codeword and tail 0,
+  // each quadrant of a word scores -E, so a frame decides the lowest word of least energy in
+  // quadrant 0. The write taken with a smp_sof is used by its frame, so the copy is written first.
+  bit energy_watch = 1'b0;
+  logic [23:0] energy_model [64];
+  longint energy_writes_taken = 0;
+  int energy_writes_second_edge = 0;
+  longint energy_sof_edge = -1;
+  longint energy_edge_after_reset = -1;         // first energy write after E2
+
+  function automatic logic [5:0] least_energy();
+    logic [5:0] word;
+    word = 6'd0;
+    for (int w = 1; w < 64; w++) begin
+      if (energy_model[w] < energy_model[word])
+        word = 6'(w);
+    end
+    return word;
+  endfunction
+
+  always @(negedge clk) begin
+    if (energy_watch && cof_valid && cof_ready) begin
+      if (cof_addr[11:10] == 2'd2) begin
+        energy_model[cof_addr[5:0]] = cof_data[23:0];
+        energy_writes_taken++;
+        if (cycle == reset_first_edge + 1)
+          energy_writes_second_edge++;
+        if (cycle > reset_first_edge + 1 && energy_edge_after_reset < 0)
+          energy_edge_after_reset = cycle;
+      end
+    end
+    if (energy_watch && smp_valid && smp_ready && smp_sof) begin
+      expected_decision[0] = {1'b1, 2'b00, least_energy()};
+      energy_sof_edge = cycle;
+    end
+  end
+
+  // Zero codewords and tails, every energy at its largest value
+  task automatic clear_coefficients();
+    cof_list.delete();
+    for (int store = 0; store < 2; store++) begin
+      for (int row = 0; row < 1024; row++)
+        cof_list.push_back({2'(store), 10'(row), 64'h0});
+    end
+    for (int w = 0; w < 64; w++)
+      cof_list.push_back({12'h800 | 12'(w), 64'hFF_FFFF});
+    drive_coefficients(0);
+  endtask
+
+  // One symbol on all four chains, held as a case so that the bench's frame tasks can offer it.
+  // Its decision is set by the energy store model when its smp_sof is taken.
+  task automatic zero_codeword_case();
+    case_name = "zero codewords";
+    case_samples = SYMBOL_SAMPLES;
+    for (int n = 0; n < SYMBOL_SAMPLES; n++)
+      case_sample[n] = {4'b0, n >= SYMBOL_SAMPLES - 4, n == 0, 2'(n % 4), 20'($urandom())};
+    case_decisions = 1;
+    case_decision[0] = 9'h100;
+    case_frames = 1;
+    case_frame_sample[0] = 0;
+    case_frame_sample[1] = SYMBOL_SAMPLES;
+    case_frame_decision[0] = 0;
+    case_frame_decision[1] = 1;
+    case_cfg_written = FRAME_CFG_RESET;
+    case_cfg = FRAME_CFG_RESET;
+  endtask
+
+  // RING OUTPUT BY EDGE
+
+  bit ring_edge_watch = 1'b0;
+  logic [8:0] ring_out_at [longint];            // {valid, data} seen at each ring edge
+
+  always @(negedge ring_clk) begin
+    if (ring_edge_watch)
+      ring_out_at[ring_cycle] = {ring_out_valid, ring_out_data};
+  end
+
   // TESTS
 
   // Four-chain or two-chain frames at line rate, with the access count read over the ring
@@ -1759,6 +1862,308 @@ module cckd_tb;
     note($sformatf("case two2: %0d decisions match", decision_index));
   endtask
 
+  // Energy writes streamed over a core reset, with a smp_sof offered on the same edges. The stream
+  // is first offered at E(3 - lead) and its last write is held over the reset. The smp_sof is
+  // first offered at E(sof_offer). The frames that follow walk back through the writes that
+  // landed, the last one first, each restoring the energy of the word it decided.
+  int stream_word = 1;
+  logic [23:0] stream_energy = 24'd1000;
+  int sof_taken_second_edge = 0;
+  int sof_held_over_reset = 0;
+
+  task automatic reset_edge_point(input longint lead, input longint sof_offer, input longint low_edges);
+    longint first_edge;
+    longint rise_edge;
+    longint taken_edge;
+    longint sof_edge;
+    longint writes_before;
+    int writes_second_edge;
+    int walked;
+    int index;
+    bit cut;
+    bit after_reset;
+    bit sof_before_second_edge;
+    logic [5:0] word;
+
+    do clk_sample_point(); while (!(cof_ready && smp_ready) || dec_valid);
+    first_edge = cycle + 4;
+    rise_edge = first_edge + low_edges;
+    reset_first_edge = first_edge;
+    energy_edge_after_reset = -1;
+    energy_sof_edge = -1;
+    zero_codeword_case();
+    expect_frames(0, 0);
+    cof_list.delete();
+    for (longint n = 0; n <= lead; n++) begin
+      cof_list.push_back({12'h800 | 12'(stream_word), 40'h0, stream_energy});
+      stream_word = (stream_word == 63) ? 1 : stream_word + 1;
+      stream_energy--;
+    end
+    writes_before = energy_writes_taken;
+    writes_second_edge = energy_writes_second_edge;
+    sof_edge = -1;
+
+    fork
+      // reset, and the ports at E2 and E3
+      begin
+        clk_sample_before(first_edge - 1);
+        core_reset_fall();
+        clk_sample_before(first_edge + 1);
+        sof_before_second_edge = (energy_sof_edge >= 0 && energy_sof_edge < first_edge + 1);
+        if (!smp_ready || cof_ready == sof_before_second_edge)
+          fail($sformatf("at E2 smp_ready %0b and cof_ready %0b, expected 1 and %0b", smp_ready, cof_ready,
+                         !sof_before_second_edge));
+        clk_sample_before(first_edge + 2);
+        if (smp_ready || cof_ready)
+          fail($sformatf("at E3 smp_ready %0b and cof_ready %0b, expected both low", smp_ready, cof_ready));
+        clk_sample_before(first_edge + low_edges - 1);
+        @(posedge clk);
+        core_reset_rise();
+      end
+
+      // energy stream
+      begin
+        clk_sample_before(first_edge + 1 - lead);
+        drive_coefficients(0);
+      end
+
+      // Sample source. Samples taken at E2 or before belong to the frame that the reset cuts, so
+      // the source holds the sample it offers over the reset and then starts the frame again.
+      begin
+        clk_sample_before(first_edge + sof_offer - 2);
+        index = 0;
+        cut = 1'b0;
+        after_reset = 1'b0;
+        while (index < case_samples) begin
+          clk_drive_point();
+          smp_offer(case_sample[index]);
+          clk_sample_point();
+          if (smp_ready) begin
+            taken_edge = cycle;
+            if (sof_edge < 0)
+              sof_edge = taken_edge;
+            if (taken_edge > first_edge + 1 && taken_edge <= rise_edge + 1)
+              fail($sformatf("sample taken at E%0d, while the port is closed", taken_edge - first_edge + 1));
+            if (taken_edge > first_edge + 1 && !after_reset) begin
+              after_reset = 1'b1;
+              if (taken_edge != rise_edge + 13)
+                fail($sformatf("sample held over the reset taken %0d edges after R2, expected 12", taken_edge - rise_edge - 1));
+            end
+            if (taken_edge <= first_edge + 1) begin
+              cut = 1'b1;
+              index++;
+            end else if (cut) begin
+              cut = 1'b0;
+              index = 0;
+            end else begin
+              index++;
+            end
+          end
+        end
+        clk_drive_point();
+        smp_idle();
+      end
+    join
+
+    // writes taken at E2 and held over the reset
+    if (energy_writes_taken - writes_before != lead + 1)
+      fail($sformatf("%0d energy writes taken of the %0d streamed", energy_writes_taken - writes_before, lead + 1));
+    if (energy_writes_second_edge - writes_second_edge != ((lead > 0 && !sof_before_second_edge) ? 1 : 0))
+      fail($sformatf("%0d energy writes taken at E2", energy_writes_second_edge - writes_second_edge));
+    if (energy_edge_after_reset != rise_edge + 13)
+      fail($sformatf("energy write held over the reset taken %0d edges after R2, expected 12",
+                     energy_edge_after_reset - rise_edge - 1));
+    if (sof_edge == first_edge + 1)
+      sof_taken_second_edge++;
+    if (sof_edge > first_edge + 1)
+      sof_held_over_reset++;
+    note($sformatf("stream from E%0d, smp_sof offered at E%0d and taken at %s, reset %0d cycles", 3 - lead, sof_offer,
+                   (sof_edge <= first_edge + 1) ? $sformatf("E%0d", sof_edge - first_edge + 1)
+                                                : $sformatf("R2 + %0d", sof_edge - rise_edge - 1), low_edges));
+    wait_decisions(2 * SYMBOL_PERIOD + 5000, "frame over the core reset");
+
+    // walk back
+    walked = 0;
+    word = least_energy();
+    while (energy_model[word] != 24'hFF_FFFF) begin
+      cof_list.delete();
+      cof_list.push_back({12'h800 | 12'(word), 64'hFF_FFFF});
+      drive_coefficients(0);
+      expect_frames(0, 0);
+      offer_frames(0, 0);
+      run_frames(PACE_BURST, 0, READY_HIGH, "zero codewords");
+      walked++;
+      word = least_energy();
+    end
+    if (longint'(walked) != lead + 1)
+      fail($sformatf("%0d landed energy writes walked back, %0d taken", walked, lead + 1));
+  endtask
+
+  task automatic test_reset_edge();
+    longint lead [9] = '{3, 1, 2, 3, 1, 0, 2, 3, 2};
+    longint sof_offer [9] = '{2, 2, 3, 4, 3, 2, 1, 0, 2};
+    longint low_edges [9] = '{4, 5, 6, 7, 8, 4, 5, 6, 7};
+    watchdog_cycles = 60000;
+    bring_up();
+    energy_watch = 1'b1;
+    foreach (energy_model[w])
+      energy_model[w] = 24'hFF_FFFF;
+    clear_coefficients();
+    foreach (lead[p])
+      reset_edge_point(lead[p], sof_offer[p], low_edges[p]);
+    energy_watch = 1'b0;
+    if (energy_writes_second_edge == 0 || sof_taken_second_edge == 0 || sof_held_over_reset == 0)
+      fail($sformatf("%0d energy writes and %0d smp_sof taken at E2, %0d smp_sof held over the reset",
+                     energy_writes_second_edge, sof_taken_second_edge, sof_held_over_reset));
+  endtask
+
+  // A RING_ID response on its way out when ring_rst_n falls, with E3 placed `close` edges after
+  // the request's last byte, from that byte itself to the edge after the response. A request
+  // from R3 on gets its whole response.
+  task automatic test_ring_reset_edge();
+    logic [7:0] response [6];
+    longint request_edge;
+    longint first_edge;
+    longint rise_edge;
+    longint response_edge;
+    longint delay;
+    longint low_edges;
+    longint shown;
+    int aborted;
+    watchdog_cycles = 30000;
+    bring_up();
+    response = '{8'h00, RING_ID_VALUE[7:0], RING_ID_VALUE[15:8], RING_ID_VALUE[23:16], RING_ID_VALUE[31:24], DONE};
+
+    // response delay
+    ring_edge_watch = 1'b1;
+    ring_read_expect(RING_ID, RING_ID_VALUE, "RING_ID");
+    response_edge = ring_request_edge + 1;
+    while (!(ring_out_at.exists(response_edge) && ring_out_at[response_edge][8]) && response_edge <= ring_request_edge + RESPONSE_LIMIT)
+      response_edge++;
+    delay = response_edge - ring_request_edge;
+    note($sformatf("RING_ID response %0d ring edges after the request", delay));
+
+    aborted = 0;
+    for (longint close = 0; close <= delay + 6; close++) begin
+      low_edges = 4 + close % 3;
+      ring_write_expect(RING_SCRATCH, 32'h5C00_0000 | 32'(close), "RING_SCRATCH write before the ring reset");
+      ring_out_at.delete();
+      ring_sample_point();
+      request_edge = ring_cycle + 5;
+      first_edge = request_edge + close - 2;
+      rise_edge = first_edge + low_edges;
+      fork
+        ring_send({1'b0, RING_ID}, 32'h0, 5, 1'b1);
+        begin
+          ring_sample_before(first_edge - 1);
+          ring_reset_in_frame(int'(low_edges));
+        end
+      join
+      if (ring_request_edge != request_edge)
+        fail($sformatf("bench timing: request's last byte at ring edge %0d, planned %0d", ring_request_edge, request_edge));
+
+      // bytes ahead of E3, and none from there to R2
+      response_edge = request_edge + delay;
+      shown = first_edge + 2 - response_edge;
+      shown = (shown < 0) ? 0 : (shown > 6) ? 6 : shown;
+      for (longint e = request_edge + 1; e <= rise_edge + 1; e++) begin
+        if (e >= response_edge && e < response_edge + shown) begin
+          if (ring_out_at[e] !== {1'b1, response[3'(e - response_edge)]})
+            fail($sformatf("at E%0d ring_out %0b 0x%02x, expected byte %0d of the response, 0x%02x", e - first_edge + 1,
+                           ring_out_at[e][8], ring_out_at[e][7:0], e - response_edge, response[3'(e - response_edge)]));
+        end else if (ring_out_at[e][8] !== 1'b0) begin
+          fail($sformatf("at E%0d ring_out_valid high, %0d edges after the request", e - first_edge + 1, e - request_edge));
+        end
+      end
+      if (ring_response_aborted != (shown < 6))
+        fail($sformatf("response with %0d bytes before E3 %s", shown, ring_response_aborted ? "aborted" : "not aborted"));
+      aborted += int'(ring_response_aborted);
+
+      // the ring from R3
+      ring_read_expect(RING_SCRATCH, 0, "RING_SCRATCH read from R3");
+      if (ring_request_edge != rise_edge + 6)
+        fail($sformatf("bench timing: first request after the ring reset ended at R%0d", ring_request_edge - rise_edge + 1));
+      ring_read_expect(RING_STATUS, 0, "RING_STATUS after the ring reset");
+      ring_read_expect(RING_ID, RING_ID_VALUE, "RING_ID after the ring reset");
+    end
+    ring_edge_watch = 1'b0;
+    if (aborted == 0)
+      fail("no response was aborted");
+  endtask
+
+  // Four symbols on chain 0 alone, for FRAME_CFG 0x01
+  task automatic offer_one_chain_frame();
+    offer_word.delete();
+    offer_pause.delete();
+    for (int n = 0; n < SYMBOL_SAMPLES; n++) begin
+      offer_word.push_back({4'b0, n == SYMBOL_SAMPLES - 1, n == 0, 2'd0, 20'($urandom())});
+      offer_pause.push_back(0);
+    end
+    mark_first_symbols(4'h1);
+    frames_released = FRAME_MAX;
+  endtask
+
+  // Short core resets about the first decision of a one-chain frame of four symbols, offered back
+  // to back. dec_ready stays low, so the decisions of a cut frame would still be offered after it.
+  // A frame of case tiny then decodes exactly.
+  task automatic test_reset_decision();
+    longint sof_edge;
+    longint decision_delay;
+    int points;
+    watchdog_cycles = 70000;
+    bring_up();
+    load_case("tiny");
+    load_coefficients(0);
+    dec_ready_mode = READY_LOW;
+
+    // first decision without a reset
+    write_frame_cfg(7'h01);
+    offer_one_chain_frame();
+    start_samples(PACE_BURST, 0);
+    wait (samples_taken >= 1);
+    sof_edge = cycle;
+    do clk_sample_point(); while (!dec_valid);
+    decision_delay = cycle - sof_edge;
+    note($sformatf("first decision %0d cycles after the smp_sof", decision_delay));
+    wait_samples(5000, "one-chain frame");
+    core_reset_fall();
+    repeat (12) @(posedge clk);
+    core_reset_rise();
+
+    points = 0;
+    for (int low_edges = 4; low_edges <= 10; low_edges++) begin
+      for (int ahead = RESET_AHEAD_FIRST; ahead <= RESET_AHEAD_LAST; ahead++) begin
+        repeat (HANDSHAKE_SETTLE) @(posedge ring_clk);
+        if (dec_valid)
+          fail("a decision of the frame that the core reset cut is still offered");
+        ring_write_expect(FRAME_CFG, 32'h01, "FRAME_CFG write after the core reset");
+        offer_one_chain_frame();
+        start_samples(PACE_BURST, 0);
+        wait (samples_taken >= 1);
+        sof_edge = cycle;
+        clk_sample_before(sof_edge + decision_delay - longint'(ahead) - 1);
+        core_reset_fall();
+        repeat (low_edges) @(posedge clk);
+        core_reset_rise();
+        wait_samples(5000, "one-chain frame");
+        points++;
+      end
+    end
+    note($sformatf("%0d core resets of 4 to 10 cycles, E1 %0d to %0d cycles before the first decision", points,
+                   RESET_AHEAD_FIRST, RESET_AHEAD_LAST));
+
+    // next frame
+    repeat (HANDSHAKE_SETTLE) @(posedge ring_clk);
+    if (dec_valid)
+      fail("a decision of the frame that the core reset cut is still offered");
+    write_frame_cfg(case_cfg_written);
+    expect_frames(0, case_frames - 1);
+    offer_frames(0, case_frames - 1);
+    run_frames(PACE_BURST, 0, READY_HIGH, "tiny after short core resets");
+    wait_core_idle();
+    ring_read_expect(DECISION_COUNT, expected_total, "DECISION_COUNT after short core resets");
+  endtask
+
   // MAIN
 
   initial begin
@@ -1784,6 +2189,9 @@ module cckd_tb;
       "echo": test_echo();
       "mix": test_mix();
       "line_rate": test_skewed_bursts();
+      "reset_edge": test_reset_edge();
+      "ring_reset_edge": test_ring_reset_edge();
+      "reset_decision": test_reset_decision();
       default: fail({"unknown test ", test_name});
     endcase
 
