@@ -71,10 +71,7 @@
       "+test=b2b",
       "+test=echo",
       "+test=mix",
-      "+test=line_rate",
-      "+test=reset_edge",
-      "+test=ring_reset_edge",
-      "+test=reset_decision"
+      "+test=line_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -415,7 +415,8 @@ are the `cut` run of the patch's testbench, which uses the ports only.
      - The settled stage closes the ports at the third edge, and a third
        flop delays the registers' clear to the fourth. The first stage
        still feeds only the second.
-     - bench `reset_edge` and `ring_reset_edge` runs
+     - bench `core_reset` run (energy writes and a `smp_sof` across E2)
+       and `ring_reset` run (a response across E2 and E3)
    * - R38
      - The decision-loop assertion looked 11 cycles back, so after a core
        reset shorter than that it saw a loop armed before the reset and
@@ -423,4 +424,5 @@ are the `cut` run of the patch's testbench, which uses the ports only.
      - minor
      - The window opens only once 11 edges have passed since the last
        edge in reset.
-     - bench `reset_decision` run
+     - bench `core_reset` run (resets of 4 to 10 cycles just before a
+       decision)

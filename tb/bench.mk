@@ -4,8 +4,7 @@ BENCH_DIR     := build/bench
 BENCH_BINARY  := $(BENCH_DIR)/Vcckd_tb
 BENCH_FILES   := tb/kit_cells.sv tb/cckd_tb.sv
 BENCH_RTL     := $(shell sed -e 's/\#.*//' -e '/^[+-]/d' rtl/files.f 2>/dev/null)
-BENCH_RUNS    := workload burst two_chain idle stalls core_reset ring_reset ring b2b echo mix line_rate \
-                 reset_edge ring_reset_edge reset_decision
+BENCH_RUNS    := workload burst two_chain idle stalls core_reset ring_reset ring b2b echo mix line_rate
 BENCH_PERIOD  := 1
 
 .PHONY: bench-build bench
@@ -29,7 +28,7 @@ bench: bench-build
 	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' $$log | grep . | tail -n 1); \
 	  seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
-	  printf '%-16s %6s s  %s\n' $$run "$$seconds" "$$verdict"; \
+	  printf '%-12s %6s s  %s\n' $$run "$$seconds" "$$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; \
 	exit $$failed

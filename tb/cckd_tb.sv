@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module cckd_tb #(
-  parameter int LANES = 7
-);
+module cckd_tb;
 
   // REGISTER MAP
 
@@ -138,7 +136,7 @@ module cckd_tb #(
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  cckd #(.LANES(LANES)) dut (
+  cckd dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .smp_valid      (smp_valid),
@@ -1148,6 +1146,25 @@ module cckd_tb #(
       ring_out_at[ring_cycle] = {ring_out_valid, ring_out_data};
   end
 
+  // PARTS OF A RUN
+
+  // Ends one part of a run as the run's end does, then drops both resets between edges so that
+  // the next part starts with bring_up as a run does
+  task automatic next_part();
+    repeat (500) @(posedge clk);
+    if (decision_index != expected_total)
+      fail($sformatf("%0d of %0d decisions before the next part", decision_index, expected_total));
+    if (ring_responses != ring_requests)
+      fail("a ring request is still waiting before the next part");
+    fork
+      core_reset_fall();
+      begin
+        @(posedge ring_clk);
+        #3.0 ring_rst_n = 1'b0;
+      end
+    join
+  endtask
+
   // TESTS
 
   // Four-chain or two-chain frames at line rate, with the access count read over the ring
@@ -2003,7 +2020,7 @@ module cckd_tb #(
     longint lead [9] = '{3, 1, 2, 3, 1, 0, 2, 3, 2};
     longint sof_offer [9] = '{2, 2, 3, 4, 3, 2, 1, 0, 2};
     longint low_edges [9] = '{4, 5, 6, 7, 8, 4, 5, 6, 7};
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     bring_up();
     energy_watch = 1'b1;
     foreach (energy_model[w])
@@ -2030,7 +2047,7 @@ module cckd_tb #(
     longint low_edges;
     longint shown;
     int aborted;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     bring_up();
     response = '{8'h00, RING_ID_VALUE[7:0], RING_ID_VALUE[15:8], RING_ID_VALUE[23:16], RING_ID_VALUE[31:24], DONE};
 
@@ -2110,7 +2127,7 @@ module cckd_tb #(
     longint sof_edge;
     longint decision_delay;
     int points;
-    watchdog_cycles = 70000;
+    watchdog_cycles = cycle + 70000;
     bring_up();
     load_case("tiny");
     load_coefficients(0);
@@ -2182,16 +2199,23 @@ module cckd_tb #(
       "burst": test_burst();
       "idle": test_idle();
       "stalls": test_stalls();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "core_reset": begin
+        test_core_reset();
+        next_part();
+        test_reset_edge();
+        next_part();
+        test_reset_decision();
+      end
+      "ring_reset": begin
+        test_ring_reset();
+        next_part();
+        test_ring_reset_edge();
+      end
       "ring": test_ring();
       "b2b": test_b2b();
       "echo": test_echo();
       "mix": test_mix();
       "line_rate": test_skewed_bursts();
-      "reset_edge": test_reset_edge();
-      "ring_reset_edge": test_ring_reset_edge();
-      "reset_decision": test_reset_decision();
       default: fail({"unknown test ", test_name});
     endcase
 
