@@ -1165,6 +1165,30 @@ module cckd_tb;
     join
   endtask
 
+  // RESET BYPASS
+
+  // With test_mode at 1 the pin is the reset itself: the ports close as the pin falls, and the
+  // readies rise on the 12th edge after the last edge in reset, as after a core reset
+  task automatic test_reset_bypass();
+    longint last_reset_edge;
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk);
+    core_reset_rise();
+    clk_sample_point();
+    last_reset_edge = cycle - 1;
+    while (!(smp_ready && cof_ready) && cycle < last_reset_edge + 20)
+      clk_sample_point();
+    if (cycle != last_reset_edge + 12)
+      fail($sformatf("in test mode the readies rose on edge %0d after the last edge in reset, expected 12",
+                     cycle - last_reset_edge));
+    core_reset_fall();
+    clk_sample_point();
+    if (smp_ready || cof_ready || dec_valid)
+      fail($sformatf("in test mode smp_ready %0b, cof_ready %0b, dec_valid %0b on the edge after the pin fell",
+                     smp_ready, cof_ready, dec_valid));
+    test_mode = 1'b0;
+  endtask
+
   // TESTS
 
   // Four-chain or two-chain frames at line rate, with the access count read over the ring
@@ -2205,6 +2229,8 @@ module cckd_tb;
         test_reset_edge();
         next_part();
         test_reset_decision();
+        next_part();
+        test_reset_bypass();
       end
       "ring_reset": begin
         test_ring_reset();
