@@ -26,6 +26,27 @@ proc clock_slew_larger {master stems} {
   return [[ord::get_db] findMaster "[lindex $stems [expr {$index + 1}]]$suffix"]
 }
 
+# Groups of {x y iterm} points, each within reach of its first point.
+proc clock_slew_groups {points reach} {
+  set groups {}
+  foreach point $points {
+    lassign $point x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        lset groups $index [concat [lindex $groups $index] [list $point]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $point]
+    }
+  }
+  return $groups
+}
+
 proc clock_slew_repair {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -115,13 +136,19 @@ proc clock_slew_repair {} {
       if {$parent eq ""} {
         continue
       }
-      incr ::clock_slew_copies
-      lassign [clock_buffer_insert [$inst getMaster] "clkbuf_slew_$::clock_slew_copies" $parent "clknet_slew_$::clock_slew_copies" \
-                 [lmap point $far {lindex $point 2}]] copy leaf
-      lassign [clock_buffer_centre [lmap point $far {[lindex $point 2] getInst}]] centre_x centre_y
-      $copy setLocation [expr {$centre_x - [[$copy getMaster] getWidth] / 2}] \
-        [expr {$centre_y - [[$copy getMaster] getHeight] / 2}]
-      $copy setPlacementStatus PLACED
+
+      # One copy for each group of far registers. A single copy at the mean of
+      # groups on opposite sides lands between them, far from all: on pass11
+      # that left 16 clock pins at 100 ps (TT) after routing.
+      foreach group [clock_slew_groups $far $reach] {
+        incr ::clock_slew_copies
+        lassign [clock_buffer_insert [$inst getMaster] "clkbuf_slew_$::clock_slew_copies" $parent \
+                   "clknet_slew_$::clock_slew_copies" [lmap point $group {lindex $point 2}]] copy leaf
+        lassign [clock_buffer_centre [lmap point $group {[lindex $point 2] getInst}]] centre_x centre_y
+        $copy setLocation [expr {$centre_x - [[$copy getMaster] getWidth] / 2}] \
+          [expr {$centre_y - [[$copy getMaster] getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+      }
       incr mended
     }
     puts "clock slew round $round: $mended nets mended"
