@@ -126,9 +126,7 @@ The core reset returns `FRAME_CFG` to 0x0F. A source that was not reset
 must not start a frame for another chain set until `FRAME_CFG` has been
 written again. Such a frame stalls the input until the next core reset.
 
-While the ring is in reset, `ring_out_valid` is low and ring bytes are
-dropped. A ring byte is accepted from the third rising edge of `ring_clk`
-after `ring_rst_n` rises. The ring reset clears the ring node and the ring
+A ring byte is accepted again from R3 of a ring reset. The ring reset clears the ring node and the ring
 registers, and aborts a packet in progress, request or response,
 without completing it.
 
