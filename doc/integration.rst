@@ -414,14 +414,28 @@ What rests on estimated macro models
   do not rest on them.
 - The macros have LEF abstracts only. LVS takes them as their LEF pins.
 
-Release 1.2 (in work)
----------------------
+Release 1.1.1
+-------------
 
-Release 1.2 adds the cut flag, `CORE_STATUS[4]` (interface specification,
-Samples and Ring), as a functional ECO on pass9's routed database. It is
-not signed off: the ECO's sign-off fails on its own `nets_rerouted` goal
-(README). The figures below are pass9-eco's: `make eco-signoff
-VARIANT=pass9` with e6eded9's scripts on pass9's cached database.
+Release 1.1.1 is a new layout of the block (pass12) with the reset mends
+of the interface specification, section Resets. Ports, pin order and
+outline are release 1.1's, and the LEF has the same 171 signal pins. The
+pins' placement was not compared shape for shape with 1.1's. Against 1.1,
+each domain's ports close at the third edge of its clock after the pin
+falls rather than on the edge after the second, and nothing changes at
+the end of a reset. Timing: worst setup +26.4 ps and hold +4.48 ps over
+every mode and corner; idle standard-cell power 8.63% and two-chain
+57.75% of full load.
+
+Cut flag (release 1.2, not released)
+------------------------------------
+
+The cut flag, `CORE_STATUS[4]` (interface specification, Samples and
+Ring), was built as a functional ECO on pass9's routed database (release
+1.1) and is not in release 1.1.1. It is not signed off: the ECO's sign-off
+fails on its own `nets_rerouted` goal (README). The figures below are
+pass9-eco's: `make eco-signoff VARIANT=pass9` with e6eded9's scripts on
+pass9's cached database.
 
 - Ports, pins, pin order, outline and placement are pass9's: the sign-off
   `frozen` check passed on all of them, with no start cell moved. The LEF

@@ -2,7 +2,7 @@ cckd releases
 =============
 
 Each release names its commit, the run that signed it off, its main
-figures and what stayed open. Each is tagged too (v1.0, v1.1), but a copy
+figures and what stayed open. Each is tagged too (v1.0, v1.1, v1.1.1), but a copy
 of the repository may hold the main branch only, so this record names
 the commits. A release is rebuilt by `make signoff VARIANT=NAME
 NUM_CORES=12` on a clean checkout of its commit, and its release check is
@@ -73,3 +73,45 @@ checkout once that has run.
   a copy of pass7 only); 257 ungated `clk` registers need an RTL change;
   the routed ECO with cells (ECO_ROUTE=1) leaves markers, likely from the
   router's reading of its own routes; two duplicate code pairs.
+
+1.1.1
+-----
+
+- Commit 3654752 (RTL 8094303). The tag v1.1.1 marks the commit that
+  adds this release's records; no file of the flow or the RTL changed
+  after 3654752.
+- Signed off by pass12: `make signoff VARIANT=pass12 NUM_CORES=12
+  SIGNOFF_ARGS=--record` on a clean clone of 3654752, in one go (2 h 14
+  min), SIGNOFF PASS with 28 checks passed and 6 not applicable, and
+  every own check passed (runs/pass12.rst,
+  runs/signoff_pass12_3654752.txt).
+- Release check: `signoff run signoff/cckd.toml --release -D
+  variant=pass12` on a clean clone of 59dcd21 (3654752 with pass12's
+  record) gave SIGNOFF PASS with 29 checks passed, the record within its
+  bounds (runs/signoff_release_pass12_59dcd21.txt). The deck ran on 85 of
+  the 425 windows, with no further draw.
+- Figures (pass12): 71,310 cells; setup +26.4 ps (SS), hold +4.48 ps
+  (FF); port registers within 35.3 ps of the mean (SS; 24.7 TT, 25.3 FF);
+  register clock pin slew 35.3 ps (TT); static IR drop 2.08% VDD, 1.74%
+  VSS; workload power 30.22 mW of which 17.97 mW macro estimate;
+  standard-cell power 16.432 mW at full load, idle 8.63% (1.418 mW),
+  two-chain 57.75%; clock-gated flops 97.84%; SLVT 8.98% of cells;
+  utilisation 55.84%; decision loop 9 cycles; decision interval 650
+  cycles; 0 router markers, DRC and LVS clean.
+- What 1.1.1 brings against 1.1: each domain's handshakes close at the
+  third edge after its reset pin falls and its registers clear from the
+  fourth, so that a transfer taken at the second edge lands (design
+  review R37); the decision-loop assertion no longer reaches across a
+  short core reset (R38); the clock slew repair gives each group of far
+  registers its own copy; the interface specification's corrections and
+  added rules; the testbench's reset-edge, reset-before-decision and
+  test-mode bypass checks.
+- Candidate that failed on the way: pass11 (RTL 8094303 with 1.1's flow;
+  register clock pin slew 100.5 ps at TT on 16 pins; runs/pass11.rst).
+- Not in 1.1.1: the cut flag of release 1.2, whose ECO was made on 1.1's
+  database and runs at d33075c (README).
+- Open at 1.1.1: as at 1.1 (leakage recovery off, 257 ungated `clk`
+  registers, the routed ECO with cells off, two duplicate code pairs);
+  mutant survivors 8 and 110 without a killing test; the ring part of the
+  reset checks does not fail on the RTL before the mend; `make
+  clock-tree` reports without a bound.

@@ -509,3 +509,23 @@ Area is standard-cell area from the stage's own report.
      - 0
      - 11,234
      - eco_route.rst, signoff_pass9eco_e6eded9.txt, eco_paths_pass9eco.txt
+   * - pass11, reset mends
+     - 8094303
+     - make final on a clean clone of 8094303, then make signoff in the same clone pulled to 37b3593 (no file of rtl/ or flow/ changed): detailed route 74 min to 0 markers, eco-vt 35 cells one VT slower; signoff --record FAIL on clocks alone (register clock pin slew 100.5 ps at TT, 16 pins on one leaf); own checks and views passed
+     - +18.6
+     - 0
+     - +4.1 (FF)
+     - 0
+     - 0
+     - 11,230
+     - pass11.rst, signoff_pass11_37b3593.txt
+   * - pass12, make signoff (release 1.1.1)
+     - 8094303
+     - make signoff in one go on a clean clone of 3654752 at 12 threads: slew repair with a copy for each group of far registers, detailed route 71 min to 0 markers, eco-vt 35 cells one VT slower, finish, signoff --record: SIGNOFF PASS, 28 checks; every own check passed; idle 8.63%, two-chain 57.75% of 16.432 mW routed; release check on 59dcd21 SIGNOFF PASS, 29 checks
+     - +26.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 11,235
+     - pass12.rst, signoff_pass12_3654752.txt, signoff_release_pass12_59dcd21.txt
