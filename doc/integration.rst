@@ -420,12 +420,13 @@ Release 1.1.1
 Release 1.1.1 is a new layout of the block (pass12) with the reset mends
 of the interface specification, section Resets. Ports, pin order and
 outline are release 1.1's, and the LEF has the same 171 signal pins. The
-pins' placement was not compared shape for shape with 1.1's. Against 1.1,
-each domain's ports close at the third edge of its clock after the pin
-falls rather than on the edge after the second, and nothing changes at
-the end of a reset. Timing: worst setup +26.4 ps and hold +4.48 ps over
-every mode and corner; idle standard-cell power 8.63% and two-chain
-57.75% of full load.
+pins' placement was not compared shape for shape with 1.1's. Against
+1.1, a domain's registers clear from the fourth edge after the pin falls
+rather than from the third, so a transfer taken at the second edge
+completes. The ports close at the third edge in both, and nothing
+changes at the end of a reset. Timing: worst setup +26.4 ps and hold
++4.48 ps over every mode and corner; idle standard-cell power 8.63% and
+two-chain 57.75% of full load.
 
 Cut flag (release 1.2, not released)
 ------------------------------------

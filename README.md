@@ -12,26 +12,20 @@ scripts.
 ![block after detailed routing, pass12 (release 1.1.1)](runs/cckd_routed_pass12.png)
 
 **Status: release 1.1.1, SIGNOFF PASS on pass12, from one `make signoff`.**
-Release 1.1.1 is release 1.1 with two reset faults mended and the block
-laid out again:
+Release 1.1.1 is release 1.1 with the reset behaviour of the interface
+specification, section Resets, and a new layout:
 
 - Each domain's handshakes (`smp_ready`, `cof_ready`, `dec_valid`,
   `ring_out_valid` and the ring's byte take) close at the third edge of
   its clock after the reset pin falls, and its registers clear from the
-  fourth (interface specification, Resets). A coefficient write or a
-  sample taken at the second edge had been cleared in the pipeline before
-  it reached its store or the framing. The synchroniser keeps its two
-  stages; a third flop behind them delays the registers' clear by one edge
-  on entry only, so every figure counted from the end of a reset stays as
-  it was (RTL 8094303).
+  fourth, so a transfer taken at the second edge completes. The
+  synchroniser has two stages; a third flop behind them delays the
+  registers' clear by one edge on entry only, and every figure counted
+  from the end of a reset is release 1.1's (RTL 8094303).
 - The decision-loop assertion in `cckd_ctl` looks back over its 11-cycle
-  window only once that window lies after the last reset, so a legal core
-  reset of 4 to 10 cycles no longer trips it (8094303).
+  window only once that window lies after the last reset (8094303).
 - The clock tree stage's slew repair gives each group of far registers a
-  buffer copy of its own (3654752). The first layout of the mended RTL,
-  pass11, failed sign-off's clock check on 16 register clock pins at
-  100.5 ps at TT, all on one leaf whose registers lay in three groups up
-  to 71 um apart (runs/pass11.rst).
+  buffer copy of its own (3654752).
 
 pass12 is `make signoff VARIANT=pass12 NUM_CORES=12 SIGNOFF_ARGS=--record`
 on a clean clone of 3654752, run in one go with nothing resumed or run by
@@ -48,17 +42,14 @@ or the RTL changed after 3654752, and the tag v1.1.1 marks the commit
 that holds these records. Release 1.1 stays buildable from 8eb21b7
 (doc/releases.rst).
 
-The testbench's `core_reset` run now also streams energy writes and a
-`smp_sof` across the reset's second edge, places 77 core resets of 4 to 10
-cycles just before a decision with the assertions on, and checks the reset
-bypass in test mode. It fails on the RTL before 8094303 (a write taken at
-the second edge never lands, and the assertion fires). The `ring_reset` run
-checks a response across the second and third `ring_clk` edges; it passes
-on that RTL as well, whose ring port already closed at the third edge.
-The interface specification also gained 20 corrections and rules (readies
-low 11 cycles after a core reset and after MBIST, overlapping ring
-requests, the ring window's edge, line rate, the reload request, abandoned
-frames and more).
+The testbench's `core_reset` run streams energy writes and a `smp_sof`
+across the reset's second edge, places 77 core resets of 4 to 10 cycles
+just before a decision with the assertions on, and checks the reset
+bypass in test mode. The `ring_reset` run checks a response across the
+second and third `ring_clk` edges. The interface specification states
+the readies low for 11 cycles after a core reset and after MBIST, and
+the rules for overlapping ring requests, the ring window's edge, line
+rate, the reload request and abandoned frames.
 
 **The cut flag of release 1.2 is not in 1.1.1.** It was built as a
 functional ECO on release 1.1's routed database (pass9): the patches
