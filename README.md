@@ -154,9 +154,9 @@ commit on its routed database. Release 1.1's figures (pass9) and 1.0's
 The run history, with each pass's figures and what decided it, is in
 runs/ (runs.rst has the table).
 
-CI (`.ci/run` on a clean clone of 59dcd21, empty HOME, 8 threads, beside
-the last own checks of pass12) passed in 9 minutes. The commits after
-59dcd21 change only README, doc/ and runs/.
+CI (`.ci/run` on a clean clone of 8c984a4, empty HOME, 8 threads) passed
+in 12 minutes. The commits after 59dcd21 change only README, doc/ and
+runs/.
 
 ## Building
 
